@@ -1,0 +1,454 @@
+.. ==========================================================================
+.. plan.rst : Daroca-RR specification and implementation plan
+.. ==========================================================================
+
+=====================================
+Daroca-RR reference render core
+=====================================
+
+1 Design
+========
+
+Daroca-RR is the reference render core of a die-to-database photomask
+inspection ASIC. It predicts the image that the inspection optics form from
+the rasterized mask, using six coherent 11x11 complex kernels whose values
+vary with the position along the scan. Each output pixel is the sum over the
+kernels of a kernel weight times the squared magnitude of a blended complex
+convolution. The convolution is evaluated at the two field samples that
+bracket the sensor column and blended by a per-column weight.
+
+The core is built in ASAP7 for 1.35 GHz at the slow corner. It is
+hierarchical. The top level ``rr_core`` holds the host interface, the
+sequencer, the memories and the streaming interfaces. Twelve identical
+hardened tiles ``rr_tile`` do the arithmetic, one scan row each.
+
+The core renders a strip of 12 scan rows by 2,048 sensor columns. A strip is
+rendered in passes. A pass produces ``L`` consecutive columns (``L`` is the
+sizing parameter ``LANES``) in each of the 12 rows, so 12 x ``L`` pixels.
+When every column of a pass has the same bracket, a pass takes exactly 1,452
+cycles of core_clk, and passes run back to back.
+
+The sizing parameter ``LANES`` takes values 4 to 10. Its value for the
+product is set in section 13 from the trial synthesis.
+
+2 Function and number formats
+=============================
+
+2.1 Inputs
+----------
+
+The following formats are used throughout.
+
+=====================  ================================================
+Quantity               Format
+=====================  ================================================
+Mask pixel             unsigned 8 bits
+Kernel tap             signed 10 bits real, signed 10 bits imaginary
+Blend weight ``w``     unsigned 10 bits, 0 to 1,023
+Sample index ``s``     unsigned 4 bits, 0 to 14 (15 is an error)
+Kernel weight          unsigned 12 bits, one for each kernel
+Output shift ``n``     unsigned 6 bits, 0 to 63
+Output intensity       unsigned 16 bits
+=====================  ================================================
+
+2.2 Convolution
+---------------
+
+Kernel ``k`` (0 to 5) at field sample ``q`` (0 to 15) has 121 taps
+``tap(k, q, dy, dx)`` for ``dy`` and ``dx`` from 0 to 10. The tap number is
+``t = 11 * dy + dx``. The complex response at mask row ``y`` and mask column
+``x`` is
+
+    A(k, q, y, x) = sum over dy, dx of tap(k, q, dy, dx) * pixel(y + dy - 5, x + dx - 5)
+
+computed separately for the real and the imaginary part. This is a
+correlation, so the tap at ``dy = dx = 5`` is the centre and a tap at
+``dy = dx = 0`` weighs the pixel five rows above and five columns left of the
+output pixel. Convolution kernels from the optical model must be loaded
+rotated by 180 degrees (tap ``t`` of the convolution kernel stored as tap
+``120 - t``).
+
+Each sum is exact. Its magnitude stays below 2^24, so 26-bit signed
+accumulators never overflow.
+
+2.3 Blend, square and scale
+---------------------------
+
+Column ``x`` has a weight-map entry with blend weight ``w`` and sample index
+``s``. If ``s`` is 15, the sticky error flag ``SAMPLE_ERR`` is set and ``s`` is
+taken as 14. The blend of kernel ``k`` is, for the real and imaginary parts
+separately,
+
+    B = (w * A(k, s) + (1024 - w) * A(k, s + 1) + 2^16) >> 17
+
+with an arithmetic shift (floor). This is rounding half up to an 18-bit
+signed value, and the result always fits without saturation. The intensity
+is
+
+    I = sum over k of weight(k) * (B_re^2 + B_im^2)
+
+which is unsigned and below 2^50, and the output pixel is
+
+    out = sat16((I + 2^(n - 1)) >> n)   for n > 0
+    out = sat16(I)                      for n = 0
+
+where ``sat16(v)`` is ``v`` limited to 65,535. As an example, ``I = 3`` with
+``n = 1`` gives 2.
+
+2.4 Strip, rows and columns
+---------------------------
+
+A strip has 12 output rows (row ``r`` = 0 to 11) and 2,048 columns
+(``c`` = 0 to 2,047). Output row ``r`` is mask row ``r`` of the strip, so the
+strip needs mask rows -5 to 16 (22 band rows). Mask columns outside 0 to
+2,047 are whatever the mask input supplies for them.
+
+3 Passes, kernels and samples
+=============================
+
+3.1 Pass
+--------
+
+Pass ``p`` covers columns ``L * p`` to ``L * p + L - 1`` in all 12 rows. A
+row takes ``ceil(2048 / L)`` passes. When ``L`` does not divide 2,048, the last
+pass of the row has ``2048 mod L`` active lanes. Inactive lanes take no part
+in the weight-map read, the brackets or the output stream.
+
+The sample range of a pass runs from ``s_min``, the smallest ``s`` of its
+active columns, to ``s_max + 1``, where ``s_max`` is the largest. The pass
+steps through kernels 0 to 5 in order, within each kernel through samples
+``s_min`` to ``s_max + 1`` in order, and within each sample through taps 0 to
+120 in order, one tap a cycle. A pass therefore takes
+
+    cycles = 6 * (s_max - s_min + 2) * 121
+
+which is 1,452 cycles when every active column has the same ``s``, and 2,178
+cycles when the columns straddle one sample boundary. Each column is blended
+from its own bracket in every case.
+
+3.2 Throughput
+--------------
+
+A pass, once started, never stalls. The next pass starts in the cycle after
+the last tap of the previous one, provided that its mask band is loaded,
+its weight-map entries have been read and a result slot is free. Otherwise it
+starts as soon as these hold. Back-pressure on the output and a slow mask
+input can only delay the start of a pass.
+
+The rule for full throughput is that every pass has one bracket, which holds
+when the sample boundaries of the weight map fall on multiples of ``L``
+columns. The core then delivers 12 x ``L`` pixels every 1,452 cycles.
+
+3.3 Blocks and runs
+-------------------
+
+A run renders one strip from pass ``FIRST_PASS`` to the last pass of the
+row. The passes of a run are grouped into blocks of ``PASSES`` passes,
+counted from ``FIRST_PASS``. The last block of the run takes the passes that
+remain. ``PASSES`` is at most ``floor(326 / L)``.
+
+A block covers columns ``c_start`` to ``c_end``, where ``c_start`` is the first
+column of its first pass and ``c_end`` the last active column of its last
+pass. Its mask band holds the 22 band rows over columns ``c_start - 5`` to
+``c_start - 5 + 8 * W - 1``, where
+
+    W = ceil((c_end - c_start + 1 + 10) / 8)
+
+words a row (42 words at most). Band row ``m`` is mask row ``m - 5`` and
+band column ``j`` is mask column ``c_start - 5 + j``.
+
+4 Memories
+==========
+
+The core has 17 SRAM macros of the kit: nine fakeram_256x128 and eight
+fakeram_256x64, each with one read/write port and no write mask. Each is
+instantiated through a wrapper. The project supplies its own simulation
+model of each macro, which overwrites the addressed word and registers read
+data at the clock edge (read before write). The kit's behavioural models OR
+each write into the stored word and cannot be used.
+
+The organization of each memory is given below.
+
+===========  ==========  =======================================================
+Memory       Macros      Organization
+===========  ==========  =======================================================
+Kernel grid  8 x 256x128 Macro ``i`` holds samples ``2i`` and ``2i + 1``. Word
+                         address ``{q[0], t[6:0]}``. Bits ``20k + 19 : 20k + 10``
+                         hold the real part of kernel ``k`` and bits
+                         ``20k + 9 : 20k`` the imaginary part. Bits 127:120 are
+                         stored and unused.
+Weight map   1 x 256x128 Word ``g`` holds columns ``8g`` to ``8g + 7``, 16 bits
+                         each, column ``8g + i`` in bits ``16i + 15 : 16i``, with
+                         ``w`` in bits 9:0 and ``s`` in bits 13:10. Bits 15:14
+                         are unused.
+Mask band    8 x 256x64  Band row ``m`` in macro ``m mod 8`` at word address
+                         ``{b, 42 * floor(m / 8) + v}`` for word ``v`` of the row
+                         and buffer ``b``. Two buffers, used by alternate blocks.
+===========  ==========  =======================================================
+
+The kernel grid and the weight map are written and read by the host over
+AHB-Lite while the core is idle. A 32-bit write into a 128-bit word is a
+read-modify-write of that word. The mask band is written only by the mask
+input and read only by the pixel distribution.
+
+5 Mask input
+============
+
+Mask beats carry 8 pixels in ``mask_data``, pixel ``i`` in bits
+``8i + 7 : 8i``, for band columns ``8v`` to ``8v + 7`` of word ``v``. Each
+block's band is sent row by row, rows 0 to 21, each row as its ``W`` words
+in order, and the blocks of a run follow one another in order. ``mask_first``
+is 1 on the first beat of a run (row 0, word 0 of its first block) and 0 on
+every other beat. The core finds later block boundaries by counting words
+from ``PASSES``, ``FIRST_PASS`` and ``L``.
+
+Beats are accepted only while a run is active. At the start of a run the
+band writer accepts and discards beats until one with ``mask_first`` set.
+That beat and those following are stored. After the last beat of the run's
+last block, ``mask_ready`` stays low until the next run. ``mask_first`` on a
+later beat of a run is ignored, and the beat is stored as data.
+
+A block is written into the buffer that is free. A buffer becomes free when
+the last pass of the block stored in it has made its last band read. Reads
+have priority over writes on each macro, and a small write queue holds beats
+until a macro has a free cycle.
+
+6 Output stream
+===============
+
+Each pass produces one burst on the output. The burst holds rows 0 to 11 in
+order, and each row holds ``ceil(n / 2)`` beats for the pass's ``n`` active
+columns. Beat ``i`` of row ``r`` carries column ``c0 + 2i`` in
+``out_data[15:0]`` and column ``c0 + 2i + 1`` in ``out_data[31:16]``, which is 0
+when that column is not active. ``out_last`` is 1 on the last beat of the
+burst. Bursts leave in pass order. A burst starts once every result of its
+pass has reached the output unit.
+
+The output unit has two result slots. A pass reserves a slot at its start
+and releases it after the last beat of its burst has been accepted.
+
+7 Tile
+======
+
+7.1 Function
+------------
+
+A tile renders one output row of a pass in ``L`` lanes. Lane ``j`` computes
+column ``c0 + j``. Each lane is a complex multiply-accumulate of an 8-bit
+pixel with a 10-bit complex tap, into two 26-bit signed accumulators.
+
+7.2 Register file
+-----------------
+
+The lanes read a 64-entry register file of 8-bit pixels with ``L`` read ports
+and two write ports. It is built from flip-flops and standard cells only,
+with no latches and no timing exceptions on its read paths. It is used as a
+ring. The top places each band row that a tile needs in ``L + 10``
+consecutive entries (modulo 64), and the tap carries the read base. Lane
+``j`` reads entry ``(tap_base + j) mod 64``.
+
+7.3 Pipeline
+------------
+
+The pipeline from the tile pins to the accumulator has six stages.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+T0     input registers at the tile pins
+T1     per-lane copies of the tap and of the read address
+T2     register-file read, 64 to 1 in each read port
+T3     partial products
+T4     product
+T5     accumulate in one cycle (loads the product on the first tap of a
+       sample)
+=====  =====================================================================
+
+A pixel write at the pins in cycle ``x`` is seen by every tap at the pins in
+cycle ``x`` or later, and by none earlier.
+
+7.4 Hold registers and shared unit
+----------------------------------
+
+At the last tap of each sample, a lane whose bracket is ``s`` copies its sums
+into its first hold register when the sample is ``s``, and into its second
+when the sample is ``s + 1``. After the second copy the lane waits for the
+shared unit, which takes one lane a cycle. It blends with ``w`` and
+``1024 - w``, squares, scales by the kernel weight and adds into the lane's
+sum, which the unit clears at kernel 0. After kernel 5 it rounds, shifts and
+saturates the sum as section 2.3 states and sends it to the top with the lane
+number. Lanes with a lower ``s`` finish first, so results leave in any lane
+order. Every lane has at least 121 cycles before its hold registers are
+written again.
+
+8 Top level
+===========
+
+The top contains these units.
+
+====================  ======================================================
+Unit                  Function
+====================  ======================================================
+AHB slave and CDC     AHB-Lite protocol in hclk. One access at a time is
+                      passed to core_clk over a four-phase request and
+                      acknowledge handshake with held data.
+Register block        Configuration and status registers in core_clk, and
+                      host access to the kernel grid and weight map.
+Sequencer             Pass, kernel, sample and tap counters, block and strip
+                      position, pass start conditions, sticky flags.
+Kernel fetch          Reads one kernel-grid word a cycle, selects the tap of
+                      the current kernel and drives the tap broadcast.
+Band writer           Stores mask beats into the free buffer through a write
+                      queue, counts block boundaries.
+Pixel distribution    Reads band words on a fixed schedule and sends each tile
+                      its own stream of two pixel writes a cycle.
+Parameter broadcast   Reads the weight map for the next pass, finds its
+                      sample range and sends the tiles the blend weights and
+                      brackets, and at run start the kernel weights and the
+                      output shift.
+Output unit           Two result slots of 12 x ``L`` results, and the output
+                      stream in row-major order.
+Reset and scan        Reset synchronizers, the reset pipeline to the tiles,
+                      scan ports.
+====================  ======================================================
+
+Every transfer from the top to the tiles crosses one register stage at the
+head of each tile column's channel before the tile's own input registers.
+Results return through one register stage in the channel east of the column.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The clocks are given below.
+
+=========  ===============================  =========  ======================
+Clock      Use                              Period     Uncertainty
+=========  ===============================  =========  ======================
+core_clk   render logic, memories, tiles    740.7 ps   25 ps setup, 10 ps hold
+hclk       AHB-Lite side, asynchronous      2.0 ns     60 ps setup, 10 ps hold
+=========  ===============================  =========  ======================
+
+Both clocks run at 100 MHz in scan shift. The slow corner is SS, 0.63 V,
+100 C, with 5% on-chip variation early and late on cells and nets. Hold is
+also met at FF.
+
+9.2 Resets
+----------
+
+Both resets are active low. The kit's scan flip-flops have no asynchronous
+reset, so every reset inside the core is synchronous, and only control state
+is reset. Datapath registers are qualified by valid bits.
+
+=============  =============================================================
+Reset          Use
+=============  =============================================================
+core_rst_n     Core reset. Synchronized into core_clk (two stages) and into
+               hclk (two stages). Resets the render logic, the register
+               block, the core side of the CDC and, through a pipeline of
+               three stages, the tiles.
+hresetn        Fabric reset, released on an hclk edge. Used directly as the
+               synchronous reset of the hclk side. Synchronized into core_clk
+               (two stages), where it resets only the core side of the CDC.
+=============  =============================================================
+
+The behaviour of each reset alone, its minimum length and the latency of its
+effects are given in the Daroca-RR interface specification, section 6.
+
+9.3 Modes
+---------
+
+The core has two modes. In ``func`` scan_en is 0. In ``shift`` scan_en is 1
+and both clocks run at 10 ns from the tester. Clock gates are the kit's ICG
+cells behind a wrapper, with their test enable on scan_en.
+
+10 Floorplan
+============
+
+10.1 Tile
+---------
+
+The tile is a 1:2 rectangle (width to height) at 66% utilization, routed on
+M1 to M6 with its supply pins on M6. Its size is derived from the
+scan-mapped cell area of the trial synthesis times 1.2 for the clock tree and
+repair, at 66% (section 13). The input registers sit at the middle of the
+west edge, the register file at the centre with half the lanes above and half
+below, and the shared unit at the middle of the east edge beside the result
+pins. The register file region gets a lower placement density. Inputs are on
+the west edge, results on the east edge and the clock pin at the middle of
+the west edge.
+
+10.2 Top
+--------
+
+The top is routed on M1 to M7, with its power grid on M8 and M9, at 62%
+utilization counted as standard cells, macros and tiles over the core area.
+The tiles form an array of 4 columns by 3 rows in one orientation, with plain
+channels of at most 10 um between them. North of the array a band holds the
+eight mask-band macros in a row with their pins facing the logic, the
+sequencer and the pixel distribution, and a register stage at the head of
+each vertical channel. Each tile column is fed down the channel to its west
+and returns results up the channel to its east. The kernel grid and weight
+map stand in three columns in the west region, with the AHB, CDC and mask
+input logic at the west edge. The output unit sits at the north-east corner
+beside the output pins. Macro columns face their pins to a logic channel and
+stand flush with a neighbour or the core edge.
+
+=========================  =========================  =====
+Interface                  Ports                      Side
+=========================  =========================  =====
+Mask pixels in             ``mask_*``                 west
+AHB-Lite                   ``h*``, hresetn            west
+Core reset                 core_rst_n                 west
+Intensities out            ``out_*``                  east
+Core clock                 core_clk                   north
+Scan                       scan_en, ``scan_*``        south
+=========================  =========================  =====
+
+11 Budgets
+==========
+
+The clock and IR-drop limits are shared between the levels as follows.
+
+======================  ========  ===================  =================
+Figure                  Tile      Top                  Whole core
+======================  ========  ===================  =================
+Static IR drop          0.5%      2.5%                 3%
+Clock insertion         280 ps    320 ps to tile pins  650 ps at any flop
+Clock skew              40 ps                          120 ps
+SLVT share of cells     28%       28%                  28%
+Signal layers           M1 to M6  M1 to M7
+======================  ========  ===================  =================
+
+The top's clock tree is balanced over the 12 tile clock pins. The top's own
+registers and the SRAM clock pins hang on the register tree and are delayed
+to match a tile pin's latency plus the tile's internal latency. The split of
+the 650 ps limit leaves 50 ps of margin.
+
+Port budgets at the top count from the mean clock arrival at the registers:
+300 ps each way on the mask interface, 370 ps on the output interface and
+900 ps on AHB-Lite, hresetn included.
+
+The SRAM power figures for the IR analysis are estimates of 5 mW for each
+256x128 and 3 mW for each 256x64 macro. The top's analysis is fed at the bump
+footprints and loaded with the tiles' own power from their workload.
+
+12 Scan
+=======
+
+Scan is full and mux-D. Every flip-flop is replaced by its scan form after
+the floorplan, and the chains are stitched by location after the first
+global placement. Each tile has two chains. The top brings each tile chain
+to its own core port (24 ports) and has eight chains of its own, six in
+core_clk and two in hclk. No chain mixes clock domains or ends on a
+synchronizer's first stage. core_clk, scan_en and scan_in are not registered
+at the tile pins.
+
+13 Sizing
+=========
+
+``LANES`` is set from the trial synthesis so that twelve tiles and the top
+come nearest 340,000 placed cells. The figures of the trial synthesis and the
+outlines derived from them are recorded in the run records.

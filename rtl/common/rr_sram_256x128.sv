@@ -1,0 +1,31 @@
+// ============================================================================
+// rr_sram_256x128.sv : 256 x 128 single-port SRAM wrapper, registered read
+// ============================================================================
+
+module rr_sram_256x128 (
+  input  logic             clk,
+  input  logic             enable,
+  input  logic             write,
+  input  logic [7:0]       address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic [127:0] macro_data;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // Read data is taken one cycle after the macro's edge to keep its
+  // clock-to-output delay off the logic behind it.
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
