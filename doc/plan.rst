@@ -68,8 +68,9 @@ output pixel. Convolution kernels from the optical model must be loaded
 rotated by 180 degrees (tap ``t`` of the convolution kernel stored as tap
 ``120 - t``).
 
-Each sum is exact. Its magnitude stays below 2^24, so 26-bit signed
-accumulators never overflow.
+Each sum is exact. It lies between -121 x 255 x 512 and 121 x 255 x 511, so
+26-bit signed accumulators never overflow and the blend below always fits 18
+bits.
 
 2.3 Blend, square and scale
 ---------------------------
@@ -169,22 +170,22 @@ each write into the stored word and cannot be used.
 
 The organization of each memory is given below.
 
-===========  ==========  =======================================================
-Memory       Macros      Organization
-===========  ==========  =======================================================
-Kernel grid  8 x 256x128 Macro ``i`` holds samples ``2i`` and ``2i + 1``. Word
-                         address ``{q[0], t[6:0]}``. Bits ``20k + 19 : 20k + 10``
-                         hold the real part of kernel ``k`` and bits
-                         ``20k + 9 : 20k`` the imaginary part. Bits 127:120 are
-                         stored and unused.
-Weight map   1 x 256x128 Word ``g`` holds columns ``8g`` to ``8g + 7``, 16 bits
-                         each, column ``8g + i`` in bits ``16i + 15 : 16i``, with
-                         ``w`` in bits 9:0 and ``s`` in bits 13:10. Bits 15:14
-                         are unused.
-Mask band    8 x 256x64  Band row ``m`` in macro ``m mod 8`` at word address
-                         ``{b, 42 * floor(m / 8) + v}`` for word ``v`` of the row
-                         and buffer ``b``. Two buffers, used by alternate blocks.
-===========  ==========  =======================================================
+============  ============  =====================================================
+Memory        Macros        Organization
+============  ============  =====================================================
+Kernel grid   8 x 256x128   Macro ``i`` holds samples ``2i`` and ``2i + 1``. Word
+                            address ``{q[0], t[6:0]}``. Bits ``20k + 19 : 20k + 10``
+                            hold the real part of kernel ``k`` and bits
+                            ``20k + 9 : 20k`` the imaginary part. Bits 127:120 are
+                            stored and unused.
+Weight map    1 x 256x128   Word ``g`` holds columns ``8g`` to ``8g + 7``, 16 bits
+                            each, column ``8g + i`` in bits ``16i + 15 : 16i``, with
+                            ``w`` in bits 9:0 and ``s`` in bits 13:10. Bits 15:14
+                            are unused.
+Mask band     8 x 256x64    Band row ``m`` in macro ``m mod 8`` at word address
+                            ``{b, 42 * floor(m / 8) + v}`` for word ``v`` of the row
+                            and buffer ``b``. Two buffers, used by alternate blocks.
+============  ============  =====================================================
 
 The kernel grid and the weight map are written and read by the host over
 AHB-Lite while the core is idle. A 32-bit write into a 128-bit word is a
