@@ -91,7 +91,8 @@ Offset   Name        Access  Reset               Fields
 0x0034   WEIGHT5     RW      0                   kernel weight 5
 =======  ==========  ======  ==================  ====================================
 
-Writing 1 to START while the core is idle starts a run with the settings in
+A CTRL write with bit 0 at 0 has no effect and answers OKAY. Writing 1 to
+START while the core is idle starts a run with the settings in
 PASSES, FIRST_PASS, SHIFT and WEIGHT0 to WEIGHT5. The settings are copied at
 the start and hold for the whole run. START is answered with ERROR, and no
 run starts, while BUSY is 1, when PASSES is 0 or above ``floor(326 / L)``, or
@@ -118,7 +119,9 @@ Address          Memory        Decoding
                                slice ``haddr[3:2]``
 ===============  ============  =====================================================
 
-Every other address outside 0x0000-0x0037 is unmapped. A write replaces
+Offsets 0x000C and 0x001C in the register range are reserved. They read 0,
+ignore writes and answer OKAY. Every other address outside 0x0000-0x0037 is
+unmapped. A write replaces
 its slice and leaves the other 96 bits of the word unchanged. An access to
 either memory while BUSY is 1 is answered with ERROR and has no effect.
 
