@@ -1,0 +1,114 @@
+# ============================================================================
+# settings.tcl : rr_core layout values by stage
+# ============================================================================
+
+set design        rr_core
+set layout_dir    build/rr_core/layout
+set sdc_file      constraints/rr_core.sdc
+set netlist       build/rr_core/synth/rr_core.v
+if {[info exists ::env(LAYOUT_NETLIST)]} {
+  set netlist $::env(LAYOUT_NETLIST)
+}
+set tile_abstract build/rr_tile/layout/abstract
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform      $::env(FLOW_HOME)/platforms/asap7
+set vt_flavours   {L R SL}
+set site          asap7sc7p5t
+set tap_master    TAPCELL_ASAP7_75t_R
+set kernel_master fakeram_256x128
+set band_master   fakeram_256x64
+set tile_master   rr_tile
+
+# SLVT cells stay where synthesis put them, and no step adds more, because
+# the share of SLVT cells is capped at 28%.
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+                   SDF* ICG* *_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline follows the tile array, the west macro columns and the north
+# band. Widths and heights below are in um. Every macro and tile origin is
+# kept on the 0.048 um step of the M4 and M5 tracks, so the margin and the
+# core height are multiples of 2.16 um (rows and tracks together), and the
+# mask-band row can stand flush with the north edge.
+set target_utilization  0.62
+set growth_allowance    1.2
+set core_margin         2.16
+set place_step          0.048
+
+set west_strip          24.0
+set kernel_channel      20.0
+set array_approach      16.0
+
+# Tile array: 4 columns by 3 rows, tile t at column t mod 4 and row t / 4,
+# row 0 at the north
+set tile_columns        4
+set tile_rows           3
+set tile_channel        10.0
+set south_margin        8.0
+
+# North band: logic under a row of mask-band macros flush with the north edge
+set band_logic_height   28.0
+set band_channel        18.0
+set east_margin         16.0
+
+# Weight map among the 256x128 macros, by instance name
+set weight_pattern      *weight*
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_side      M4
+set pin_layer_end       M5
+set pin_spacing_tracks  3
+#                       ports                         edge    span
+set pin_regions {
+                        {mask_*                       left    {0.62 0.95}}
+                        {{h* core_rst_n}              left    {0.20 0.58}}
+                        {out_*                        right   {0.78 0.98}}
+                        {scan_*                       bottom  {0.30 0.98}}
+}
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+set tap_distance        25
+set macro_halo          2.0
+set row_min_width       1.0
+set rail_width          0.018
+
+#                       layer  width  spacing  pitch  offset
+set strap_m5            {M5    0.12   0.072    5.4    0.300}
+set strap_m8            {M8    1.6    1.0      20.0   4.0}
+set strap_m9            {M9    1.6    1.0      20.0   4.0}
+set sram_strap_m5       {M5    0.12   0.072    2.16   0.300}
+set tile_strap_m7       {M7    0.544  0.256    5.4    1.0}
+
+# Cut pitches that keep the grid's via arrays within the V6 and V8 spacing
+# rules, which pdngen's default arrays break on ASAP7.
+set cut_pitch_v6        0.078
+set cut_pitch_v8        0.114
+set supply_pin_layer    M9
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.62
+set repair_rounds       3
+
+# Channel-head registers by name prefix: the feed registers of each column
+# at the head of the channel west of it, the result registers at the head of
+# the channel east of it, within a span of the band rows this wide (um).
+set feed_prefixes       {u_column_stage_%d.tile_ u_column_stage_%d.reset_out}
+set result_prefixes     {u_column_stage_%d.res_}
+set head_width          20.0
