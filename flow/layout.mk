@@ -16,25 +16,85 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4
 # rr_tile
 # ----------------------------------------------------------------------------
 TILE_SCRIPTS = flow/rr_tile/settings.tcl flow/rr_tile/load.tcl constraints/rr_tile.sdc
+ASAP7        = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE  ?= python3
 
-$(TILE_LAYOUT)/1_floorplan.odb: $(TILE_NETLIST)
-$(TILE_LAYOUT)/1_floorplan.odb: export LAYOUT_NETLIST = $(TILE_NETLIST)
-$(TILE_LAYOUT)/2_pins.odb:      $(TILE_LAYOUT)/1_floorplan.odb
-$(TILE_LAYOUT)/4_pdn.odb:       $(TILE_LAYOUT)/2_pins.odb
-$(TILE_LAYOUT)/5_scan_swap.odb: $(TILE_LAYOUT)/4_pdn.odb
-$(TILE_LAYOUT)/6_place.odb:     $(TILE_LAYOUT)/5_scan_swap.odb
+$(TILE_LAYOUT)/1_floorplan.odb:   $(TILE_NETLIST)
+$(TILE_LAYOUT)/1_floorplan.odb:   export LAYOUT_NETLIST = $(TILE_NETLIST)
+$(TILE_LAYOUT)/2_pins.odb:        $(TILE_LAYOUT)/1_floorplan.odb
+$(TILE_LAYOUT)/4_pdn.odb:         $(TILE_LAYOUT)/2_pins.odb
+$(TILE_LAYOUT)/5_scan_swap.odb:   $(TILE_LAYOUT)/4_pdn.odb
+$(TILE_LAYOUT)/6_place.odb:       $(TILE_LAYOUT)/5_scan_swap.odb
+$(TILE_LAYOUT)/7_scan_stitch.odb: $(TILE_LAYOUT)/6_place.odb
+$(TILE_LAYOUT)/8_cts.odb:         $(TILE_LAYOUT)/7_scan_stitch.odb
+$(TILE_LAYOUT)/9_route.odb:       $(TILE_LAYOUT)/8_cts.odb
+$(TILE_LAYOUT)/10_eco.odb:        $(TILE_LAYOUT)/9_route.odb
 
 $(TILE_LAYOUT)/%.odb: flow/rr_tile/%.tcl $(TILE_SCRIPTS)
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) $<
 
-TILE_VIEWS = $(TILE_ABSTRACT)/rr_tile.lef $(foreach corner,slow typ fast,$(TILE_ABSTRACT)/rr_tile_$(corner).lib)
+# The chain report is written by the stitch stage.
+$(TILE_LAYOUT)/reports/scan_chains.txt: $(TILE_LAYOUT)/7_scan_stitch.odb
 
-$(TILE_ABSTRACT)/rr_tile_%.lib: $(TILE_LAYOUT)/6_place.odb flow/rr_tile/7_abstract.tcl $(TILE_SCRIPTS)
+# ----------------------------------------------------------------------------
+# rr_tile final database, GDS and hand-off views
+# ----------------------------------------------------------------------------
+$(TILE_LAYOUT)/final.odb: $(TILE_LAYOUT)/10_eco.odb flow/rr_tile/11_final.tcl $(TILE_SCRIPTS)
+	$(LAYOUT_RUN) flow/rr_tile/11_final.tcl
+
+$(TILE_LAYOUT)/final.def $(TILE_LAYOUT)/final.v: $(TILE_LAYOUT)/final.odb
+
+TILE_CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS  = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_LAYOUT)/final.gds: $(TILE_LAYOUT)/final.def flow/common/gds_merge.py
+	$(PYTHON_EXE) flow/common/gds_merge.py --def $< --tech $(ASAP7)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TILE_CELL_LEFS)) $(addprefix --gds ,$(TILE_CELL_GDS)) \
+	  --top rr_tile --out $@.tmp > $(TILE_LAYOUT)/final_gds.log 2>&1 \
+	  || { cat $(TILE_LAYOUT)/final_gds.log; exit 1; }
+	mv $@.tmp $@
+
+TILE_CORNERS = slow typ fast
+TILE_VIEWS   = $(TILE_ABSTRACT)/rr_tile.lef \
+               $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/rr_tile_$(corner).lib)
+
+$(TILE_ABSTRACT)/rr_tile_%.lib: $(TILE_LAYOUT)/final.odb flow/rr_tile/12_abstract.tcl $(TILE_SCRIPTS)
 	@mkdir -p $(@D)
-	LAYOUT_CORNER=$* $(LAYOUT_RUN) flow/rr_tile/7_abstract.tcl
+	LAYOUT_CORNER=$* $(LAYOUT_RUN) flow/rr_tile/12_abstract.tcl
 
-$(TILE_ABSTRACT)/rr_tile.lef: $(TILE_ABSTRACT)/rr_tile_slow.lib
+$(TILE_ABSTRACT)/rr_tile_%.spef: $(TILE_ABSTRACT)/rr_tile_%.lib
+$(TILE_ABSTRACT)/rr_tile.lef $(TILE_ABSTRACT)/rr_tile.v $(TILE_ABSTRACT)/rr_tile.sdc: \
+  $(TILE_ABSTRACT)/rr_tile_slow.lib
+
+# ----------------------------------------------------------------------------
+# rr_tile clock check and picture
+# ----------------------------------------------------------------------------
+CLOCK_CHECK_CORNERS = slow fast
+
+$(TILE_LAYOUT)/reports/clock_check.txt: $(TILE_LAYOUT)/final.def flow/rr_tile/check_clock.tcl \
+  $(foreach corner,$(CLOCK_CHECK_CORNERS),$(TILE_ABSTRACT)/rr_tile_$(corner).spef)
+	@rm -f $@.tmp
+	for corner in $(CLOCK_CHECK_CORNERS); do \
+	  CLOCK_CORNER=$$corner $(VIEW_RUN) flow/rr_tile/check_clock.tcl >> $@.tmp 2>&1 \
+	    || { cat $@.tmp; exit 1; }; \
+	done
+	grep -E "^(PASS|FAIL) " $@.tmp
+	mv $@.tmp $@
+
+doc/images/rr_tile_routed.png: $(TILE_LAYOUT)/final.def flow/common/routed_picture.tcl
+	@mkdir -p $(@D)
+	LAYOUT_LEVEL=rr_tile $(VIEW_RUN) flow/common/routed_picture.tcl
+
+.PHONY: tile-place tile-route tile-final tile-gds tile-abstract tile-clock-check tile-picture
+tile-place:       $(TILE_LAYOUT)/6_place.odb
+tile-route:       $(TILE_LAYOUT)/9_route.odb
+tile-final:       $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.gds $(TILE_VIEWS)
+tile-gds:         $(TILE_LAYOUT)/final.gds
+tile-abstract:    $(TILE_VIEWS)
+tile-clock-check: $(TILE_LAYOUT)/reports/clock_check.txt
+tile-picture:     doc/images/rr_tile_routed.png
 
 # ----------------------------------------------------------------------------
 # rr_core
@@ -75,9 +135,7 @@ doc/images/rr_core_placed.png: $(CORE_LAYOUT)/6_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	LAYOUT_LEVEL=rr_core $(VIEW_RUN) flow/picture.tcl
 
-.PHONY: tile-place tile-abstract core-place layout-check layout-pictures
-tile-place:      $(TILE_LAYOUT)/6_place.odb
-tile-abstract:   $(TILE_VIEWS)
+.PHONY: core-place layout-check layout-pictures
 core-place:      $(CORE_LAYOUT)/6_place.odb
 layout-check:    $(TILE_LAYOUT)/check_floorplan.txt $(CORE_LAYOUT)/check_floorplan.txt
 layout-pictures: doc/images/rr_tile_placed.png doc/images/rr_core_placed.png

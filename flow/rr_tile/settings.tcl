@@ -84,6 +84,45 @@ set place_density       0.70
 set repair_rounds       3
 
 # ----------------------------------------------------------------------------
-# Abstract
+# Scan
 # ----------------------------------------------------------------------------
-set abstract_stage      6_place
+# A strip of four rows is the step in which a chain column is walked.
+set scan_chains         2
+set scan_strip          1.08
+
+#                       master               pitch  loads
+set scan_en_leaf        {BUFx4_ASAP7_75t_L   6.0    24}
+set scan_en_trunk       {BUFx8_ASAP7_75t_L   24.0   16}
+set scan_en_root        BUFx12_ASAP7_75t_L
+set port_buffer         BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The tree builder aims at 30 ps of skew and the balance at 25 ps, under the
+# 40 ps limit, because routing widened the spread by up to 15 ps. The delay
+# cells are tried slowest first. Hold keeps 10 ps in hand at both corners,
+# since flat timing at the top reads 4 to 6 ps less hold inside a tile than
+# the tile alone.
+set clock_gate_master       ICGx4_ASAP7_75t_L
+set clock_wire_layer        M5
+set clock_buffers           BUFx12_ASAP7_75t_L
+set clock_root_buffer       BUFx12_ASAP7_75t_L
+set clock_cluster_size      24
+set clock_cluster_diameter  20
+set clock_skew_aim          30
+set clock_delay_cells       {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set balance_aim             25
+set balance_rounds          6
+set setup_margin            10
+set hold_margin             10
+set eco_hold_floor          10
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fillers come in every flavour, because the legalizer keeps implants apart.
+set filler_masters      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Cells without logic, left out of the written netlists
+set physical_only       {FILLER* TAPCELL*}

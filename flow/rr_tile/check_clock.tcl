@@ -1,0 +1,99 @@
+# ============================================================================
+# check_clock.tcl : rr_tile clock insertion and skew on the routed layout
+# ============================================================================
+
+source flow/rr_tile/settings.tcl
+
+set corner   $::env(CLOCK_CORNER)
+set def_file $layout_dir/final.def
+set spef     $abstract_dir/${design}_$corner.spef
+foreach name {CLOCK_DEF CLOCK_SPEF} variable {def_file spef} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+
+# Budgets of the tile, plan section 11
+set insertion_limit 280.0
+set skew_limit      40.0
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
+  set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+}
+if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
+  set skew_limit $::env(CLOCK_SKEW_LIMIT)
+}
+
+# ----------------------------------------------------------------------------
+# Layout and parasitics of the corner
+# ----------------------------------------------------------------------------
+set tag [dict get {slow SS typ TT fast FF} $corner]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt $vt_flavours {
+  set name [dict get {L LVT R RVT SL SLVT} $vt]
+  foreach group {
+    INVBUF_%s_%s_nldm_220122.lib.gz
+    SIMPLE_%s_%s_nldm_211120.lib.gz
+    AO_%s_%s_nldm_211120.lib.gz
+    OA_%s_%s_nldm_211120.lib.gz
+    SEQ_%s_%s_nldm_220123.lib
+  } {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $name $tag]
+  }
+}
+read_def $def_file
+read_spef $spef
+
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------------------
+# Arrival at every flop
+# ----------------------------------------------------------------------------
+# Insertion is the late rising arrival from the core_clk pin, derates
+# included. Skew is the spread of the same arrivals over all flops, whether
+# or not a path joins them. Clock gates are not flops and are left out.
+set flops 0
+set earliest 1e9
+set latest  -1e9
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_property [$pin instance] ref_name]
+  if {![regexp {^(SDF|DFF)} $cell]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    puts "FAIL  $corner: no clock arrival at [get_full_name $pin]"
+    exit 1
+  }
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set early_pin [get_full_name $pin]
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+    set late_pin [get_full_name $pin]
+  }
+  incr flops
+}
+if {!$flops} {
+  puts "FAIL  $corner: no flops found"
+  exit 1
+}
+set skew [expr {$latest - $earliest}]
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+puts [format "%-6s %5d flops, earliest %.1f ps at %s" $corner $flops $earliest $early_pin]
+puts [format "%-6s %5d flops, latest   %.1f ps at %s" $corner $flops $latest $late_pin]
+set failed 0
+foreach {figure value limit} [list insertion $latest $insertion_limit skew $skew $skew_limit] {
+  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    set failed 1
+  }
+  puts [format "%-5s %-6s %-10s %6.1f ps, limit %.1f ps" $verdict $corner $figure $value $limit]
+}
+exit $failed
