@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rr_tile #(
-  parameter int LANES = 8
+  parameter int LANES = rr_pkg::LANES
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

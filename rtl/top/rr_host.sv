@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rr_host #(
-  parameter int LANES = 8
+  parameter int LANES = rr_pkg::LANES
 ) (
   input  logic         hclk,
   input  logic         hresetn,
