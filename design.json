@@ -1,0 +1,98 @@
+{
+  "top": "rr_core",
+  "files": [
+    "rtl/common/rr_pkg.sv",
+    "rtl/common/rr_clock_gate.sv",
+    "rtl/tile/rr_regfile.sv",
+    "rtl/tile/rr_lane.sv",
+    "rtl/tile/rr_shared_unit.sv",
+    "rtl/tile/rr_tile.sv",
+    "rtl/common/rr_sync.sv",
+    "rtl/common/rr_sram_256x128.sv",
+    "rtl/common/rr_sram_256x64.sv",
+    "rtl/top/rr_reset.sv",
+    "rtl/top/rr_ahb_slave.sv",
+    "rtl/top/rr_register_block.sv",
+    "rtl/top/rr_host.sv",
+    "rtl/top/rr_memories.sv",
+    "rtl/top/rr_sequencer.sv",
+    "rtl/top/rr_kernel_fetch.sv",
+    "rtl/top/rr_parameter_broadcast.sv",
+    "rtl/top/rr_band_writer.sv",
+    "rtl/top/rr_pixel_distribution.sv",
+    "rtl/top/rr_column_stage.sv",
+    "rtl/top/rr_output_unit.sv",
+    "rtl/top/rr_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rr_core_tb",
+    "files": [
+      "tb/rr_core_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=blocks",
+      "+test=ahb",
+      "+test=straddle",
+      "+test=row_end",
+      "+test=fabric_reset",
+      "+test=reset_in_transfer",
+      "+test=core_reset",
+      "+test=reset_min",
+      "+test=shift",
+      "+test=stall"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rr_model.py",
+  "macros": [
+    "rr_tile",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rr_core/settings.tcl",
+    "sdc": [
+      "constraints/rr_core.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": 1452
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
