@@ -450,6 +450,55 @@ at the tile pins.
 13 Sizing
 =========
 
-``LANES`` is set from the trial synthesis so that twelve tiles and the top
-come nearest 340,000 placed cells. The figures of the trial synthesis and the
-outlines derived from them are recorded in the run records.
+``LANES`` is set to 8. The trial synthesis at 740.7 ps gave the cell counts
+below (the tile alone, and the top at L = 8 with the tiles as boxes).
+
+=====  ===========  ======  ===========================================
+L      Tile cells   Flops   Twelve tiles and the top (22,885 cells)
+=====  ===========  ======  ===========================================
+4      15,627       3,478   210,409
+6      19,361       4,300   255,217
+8      22,778       5,122   296,221
+10     26,221       5,944   337,537
+=====  ===========  ======  ===========================================
+
+The tile grows by about 15% from synthesis to its routed layout (26,206
+cells at L = 8) and the top by about 75% (scan, long-wire buffers and hold
+buffers at the SRAM inputs). At L = 8 the core therefore holds about 320,000
+cells at placement and about 360,000 after routing, which brackets 340,000.
+L = 7 would come nearer after routing, but it delivers 84 pixels every 1,452
+cycles, below the 96 that the core must deliver, and L = 9 moves both counts
+further above 340,000. L = 8 is the only value that meets the throughput and
+comes nearest the cell count.
+
+13.1 Tile outline
+-----------------
+
+The scan-mapped cell area of the tile is 3,839 um2. Times 1.2 for the clock
+tree and repair, at 66%, this gives a core of 6,981 um2, which is laid out
+at 1:2 as 59.13 x 118.26 um on the site grid, in a die of 60.21 x 120.42 um.
+The register file is fenced in the middle at 58% density, lanes 0 to 3 above
+it and lanes 4 to 7 below at 78%, and the shared unit at the middle of the
+east edge at 76%.
+
+13.2 Die
+--------
+
+The die is 421.36 x 464.40 um. Its width is set by the kernel-grid columns
+(3 x 16.72 um with their 14 um logic channels) and the tile array (4 x
+60.21 um with three channels of 10 um), its height by the tile array (3 x
+120.42 um with two channels) and the mask-band row (42 um) with the logic
+band beneath it. At placement the cells, macros and tiles fill 58.9% of the
+core, below the planned 62%, because the array and the macro rows set the
+outline.
+
+13.3 Tile port budgets
+----------------------
+
+A tile's inputs come from the column register stage at the head of its
+channel and its results go to a register stage in the channel east of the
+column. The longest such wire, to the bottom row of tiles, is about 350 um on
+M5 and M7 with repeaters. The tile's ports are therefore given 40% of the
+period (296 ps) outside the tile in each direction, which leaves the rest of
+the cycle to the stage's clock-to-output, the channel wire and the tile's own
+input register. The scan ports get the tester's 30% (222 ps).

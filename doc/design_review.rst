@@ -1,0 +1,137 @@
+.. ==========================================================================
+.. design_review.rst : review findings of the plan and their fixes
+.. ==========================================================================
+
+=====================================
+Daroca-RR design review table
+=====================================
+
+1 Findings of the plan review
+=============================
+
+The plan was reviewed against the requirements before design work. Each
+finding below was shown with a failing case and fixed in the plan. The table
+gives the case, its severity, the fix and the test or run that covers it.
+Bench runs are named by their plusargs (``test=blocks``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The kit's SRAM models OR each write into the word and drive X when not enabled, so a second block in a buffer reads back the OR of two blocks.
+     - Own overwriting models of both macros, used at both levels. Read data registered the cycle after the read. 32-bit host writes are a read-modify-write, allowed only while idle.
+     - ``test=blocks`` (three blocks through both buffers, then a kernel-grid reload), ``test=ahb`` (slice writes and read-back)
+   * - R2
+     - high
+     - A sample boundary inside a pass blends most lanes from the wrong bracket.
+     - A pass runs every sample that its lanes' brackets need, and each lane blends its own pair. Full rate needs boundaries on multiples of ``L`` columns.
+     - ``test=straddle``, ``test=workload`` (``FIGURE pass_cycles``)
+   * - R3
+     - medium
+     - At ``L`` = 10 the last pass runs past column 2,047 and wraps the weight map.
+     - The last pass has ``2048 mod L`` lanes, and the missing lanes are left out. A block holds at most ``floor(326 / L)`` passes.
+     - ``test=row_end``, model tests at every ``L`` from 4 to 10
+   * - R4
+     - high
+     - A synchronized hresetn loses a transfer in the first cycle after release.
+     - hresetn is the hclk side's synchronous reset, timed as an AHB input; it is synchronized only into core_clk.
+     - ``test=fabric_reset``
+   * - R5
+     - medium
+     - The outcome of an access in flight at a reset was not fixed.
+     - The interface specification gives the window and the allowed outcomes; reset effects count from their synchronized edges.
+     - ``test=reset_in_transfer``
+   * - R6
+     - medium
+     - A core reset alone leaves both streams misframed.
+     - ``mask_first`` and ``out_last`` frame the streams; after a core reset beats are dropped until ``mask_first``.
+     - ``test=core_reset``
+   * - R7
+     - medium
+     - Unused register-file entries and a reset on every datapath flop.
+     - A 64-entry ring with ``L + 10`` entries a row; only control state is reset.
+     - four-state reset simulation, gate-level simulation from random starts
+   * - R8
+     - medium
+     - A registered scan_en at the tile pins breaks capture.
+     - core_clk, scan_en and scan_in are not registered at the tile pins.
+     - scan shift simulation with a capture cycle (not run yet)
+   * - R9
+     - low
+     - East-west buses cannot cross the tile columns on M7.
+     - The distribution sits in a band north of the array; columns are fed down their west channel.
+     - global route of the top (not run yet)
+   * - R10
+     - high
+     - A 200 ps tile share of the insertion limit is too small.
+     - 320 ps to a tile clock pin, 280 ps inside a tile, 50 ps margin; 40 ps of the skew is the tile's.
+     - insertion and skew script on the routed levels (not run yet)
+   * - R11
+     - medium
+     - A 2.0% top share of the IR limit is too small with point feeds.
+     - Tile 0.5%, top 2.5%, fed at bump footprints with wider straps over the macro columns.
+     - IR analysis at each level (not run yet)
+   * - R12
+     - medium
+     - The outlines leave no room for the tree and repair.
+     - Tile sized from the scan-mapped area times 1.2 at 66%; die derived again at 62%.
+     - utilization figures of the floorplan check at placement
+   * - R13
+     - low
+     - SRAM hold buffers were left out of the top's cell budget.
+     - Budgeted; the SRAM clock pins hang on the register tree.
+     - cell counts by stage in the run table
+   * - R14
+     - low
+     - The output rounding point was undefined.
+     - ``sat16((S + 2^(n-1)) >> n)``, or ``sat16(S)`` for n = 0.
+     - ``test=shift`` (n = 0, 1 and 63, saturating sums), model tests
+
+2 Cases from the second review
+==============================
+
+A second reading of the plan against the requirements raised the cases
+below. Each held for the plan as it stood and was settled in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - After a core reset, ``mask_first`` on each block lets the core resume mid-strip with two stale blocks in its buffers.
+     - ``mask_first`` marks only the first beat of a run. Later block starts are found by counting words, and a new run drops beats until the mark.
+     - ``test=core_reset``
+   * - C2
+     - high
+     - Lanes with a lower ``s`` finish first, so a counting output unit swaps columns.
+     - ``res_lane`` carries the lane number, and the output unit writes each result at its lane.
+     - ``test=straddle`` (falling ``s`` in one pass), tile unit bench
+   * - C3
+     - medium
+     - The top's IR analysis had no current for the twelve tiles.
+     - The top's analysis is loaded with each tile's power from the workload.
+     - IR analysis of the top (not run yet)
+   * - C4
+     - medium
+     - Mask beats could be stored with an old block size, and settings could change during a run.
+     - Beats are accepted only during a run; settings are fixed at START, and writes to them while running get ERROR.
+     - ``test=ahb`` (settings refused while running), ``test=blocks``
+   * - C5
+     - medium
+     - The kernel orientation was undefined.
+     - The response is a correlation, stated with its formula; convolution kernels are loaded rotated by 180 degrees.
+     - ``test=shift`` (``offcentre`` case), model tests
