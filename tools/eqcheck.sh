@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eqcheck.sh : eqcheck job of a synthesized netlist against RTL
+# ============================================================================
+set -euo pipefail
+
+synth_dir=$1
+level=$2
+clocks=$3
+vt_list=$4
+wall_s=$5
+threads=$6
+shift 6
+extra_libs=("$@")
+
+eqcheck=${EQCHECK:-eqcheck}
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Work folder
+# ----------------------------------------------------------------------------
+# eqcheck refuses paths through a symbolic link and inputs in its own
+# folder, so it runs in the real path with its inputs one folder below.
+real_dir=$(realpath "$synth_dir")
+work=$real_dir/eqcheck
+rm -rf "$work"
+mkdir -p "$work/in/lib"
+
+cp "$real_dir/reference.v" "$real_dir/reference.v.boxes" "$real_dir/$level.v" "$work/in/"
+cp -r "$real_dir/stages" "$work/in/stages"
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+declare -A vt_names=([L]=LVT [R]=RVT [SL]=SLVT)
+vts=($vt_list)
+[[ " $vt_list " == *" R "* ]] || vts+=(R)
+libs=()
+for vt in "${vts[@]}"; do
+  name=${vt_names[$vt]}
+  for source in "$lib_dir"/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_${name}_SS_nldm_*.lib*; do
+    case $source in *FAKE*) continue ;; esac
+    target=$work/in/lib/$(basename "${source%.gz}")
+    if [[ $source == *.gz ]]; then
+      gzip -dc "$source" > "$target"
+    else
+      cp "$source" "$target"
+    fi
+    libs+=("in/lib/$(basename "$target")")
+  done
+done
+for source in "${extra_libs[@]}"; do
+  cp "$source" "$work/in/lib/"
+  libs+=("in/lib/$(basename "$source")")
+done
+
+# ----------------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------------
+# An x, an undriven net or a full_case in the RTL may take any value in the
+# netlist, so such findings need golden_x: dont_care.
+golden_x=free
+if awk '$1 ~ /^(x|undriven|full_case|parallel_case)$/ { found = 1 } END { exit !found }' \
+     "$real_dir/reference.found"; then
+  golden_x=dont_care
+fi
+
+quoted() { local item out=""; for item in "$@"; do out+="${out:+, }'$item'"; done; echo "$out"; }
+
+clock_list=($clocks)
+{
+  echo "input_paths:"
+  echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+  echo "  - ['in/$level.v', 'in/reference.v.boxes']"
+  echo "verilog_design1_top: '$level'"
+  echo "verilog_design2_top: '$level'"
+  echo "liberty_files: [$(quoted "${libs[@]}")]"
+  echo "mode: replace"
+  echo "golden_x: $golden_x"
+  echo "coarse_cells: true"
+  echo "clock: [$(quoted "${clock_list[@]}")]"
+  if (( ${#clock_list[@]} > 1 )); then
+    echo "control_rule: off"
+  fi
+  echo "hints: ['in/stages']"
+  echo "budget_wall_s: $wall_s"
+  echo "threads: $threads"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > "$work/job.yaml"
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+# Only exit 0 is a pass: 2 means no answer, which can hide a real fault.
+cd "$work"
+status=0
+"$eqcheck" --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+if (( status != 0 )); then
+  echo "eqcheck.sh: $level FAILED with exit $status (see $work/run.log)" >&2
+  exit 1
+fi
+touch pass
+echo "eqcheck.sh: $level equivalent to its RTL"
