@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile : Daroca-RR build entry points
+# ============================================================================
+
+LANES   ?= 8
+THREADS ?= 4
+BUILD   ?= build
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Packages are read ahead of the modules that import them.
+packages_first = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+TILE_ONLY  = $(sort $(wildcard rtl/tile/*.sv))
+TOP_ONLY   = $(sort $(wildcard rtl/top/*.sv))
+
+TILE_RTL = $(call packages_first,$(filter-out rtl/common/rr_sram_%,$(COMMON_RTL)) $(TILE_ONLY))
+CORE_RTL = $(call packages_first,$(COMMON_RTL) $(TILE_ONLY) $(TOP_ONLY))
+
+RTL_INCLUDE_DIRS = $(wildcard rtl/common rtl/tile rtl/top)
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+TILE_NETLIST = $(BUILD)/rr_tile/synth/rr_tile.v
+CORE_NETLIST = $(BUILD)/rr_core/synth/rr_core.v
+
+# The tile's slow-corner timing view, once layout has written one; until
+# then the top is synthesized with the tile as a box without timing.
+TILE_LIB ?= $(firstword $(wildcard $(BUILD)/rr_tile/layout/abstract/*slow*.lib \
+                                   $(BUILD)/rr_tile/layout/abstract/*SS*.lib))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: synth-tile synth-core synth equivalence-tile equivalence-core counts
+
+synth-tile: $(TILE_NETLIST)
+synth-core: $(CORE_NETLIST)
+synth: synth-tile synth-core
+
+
+# Rows for runs/runs.csv, then the synthesized cell total of the core.
+counts: $(TILE_NETLIST) $(CORE_NETLIST)
+	@commit=$$(git describe --always); \
+	if [ -n "$$(git status --porcelain -- rtl constraints tools)" ]; then commit=$$commit-dirty; fi; \
+	for level in rr_tile rr_core; do \
+	  awk -v level=$$level -v commit=$$commit \
+	    '{ value[$$1] = $$2 } END { printf "synth,%s,%s,%s,,,,%s,%s,%s\n", \
+	      level, value["wns_ps"], value["tns_ps"], value["area_um2"], value["cells"], commit }' \
+	    $(BUILD)/$$level/synth/$$level.counts; \
+	done
+	@awk '$$1 == "cells" { cells[FILENAME] = $$2 } \
+	  END { tile = cells[ARGV[1]]; top = cells[ARGV[2]]; \
+	    printf "LANES=%d: 12 x %d + %d = %d cells\n", $(LANES), tile, top, 12 * tile + top }' \
+	  $(BUILD)/rr_tile/synth/rr_tile.counts $(BUILD)/rr_core/synth/rr_core.counts
+
+include tools/tools.mk
+-include flow/layout.mk
+-include tools/layout.mk
+-include tools/bench.mk
+-include tools/scan.mk
+-include tools/reset.mk
+
+equivalence-tile: $(TILE_EQUIVALENCE)
+equivalence-core: $(CORE_EQUIVALENCE)
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+# Each suite is run in turn and counted; the last line is the tally.
+TEST_SUITES = model tile-unit host-unit bench-verilator bench-simulator reset-check
+
+UNIT_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+             -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS)
+
+.PHONY: test model tile-unit host-unit
+test:
+	@passed=0; failed=0; \
+	for suite in $(TEST_SUITES); do \
+	  if $(MAKE) -s $$suite > $(BUILD)/test.$$suite.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$suite"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$suite (log $(BUILD)/test.$$suite.log)"; \
+	    tail -n 20 $(BUILD)/test.$$suite.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+tile-unit:
+	@mkdir -p $(BUILD)/unit/tile
+	verilator $(UNIT_FLAGS) --top-module rr_tile_unit_tb --Mdir $(BUILD)/unit/tile/obj -o tb \
+	  $(TILE_RTL) tb/models/ICGx2_ASAP7_75t_R.v tb/tile/rr_tile_unit_tb.sv > $(BUILD)/unit/tile/build.log 2>&1
+	$(BUILD)/unit/tile/obj/tb | tee $(BUILD)/unit/tile/run.log | tail -n 3
+	tail -n 20 $(BUILD)/unit/tile/run.log | grep -q '^BENCH PASS'
+
+host-unit:
+	@mkdir -p $(BUILD)/unit/host
+	verilator $(UNIT_FLAGS) --top-module rr_host_unit_tb --Mdir $(BUILD)/unit/host/obj -o tb \
+	  rtl/common/rr_pkg.sv rtl/common/rr_sync.sv rtl/common/rr_clock_gate.sv rtl/top/rr_reset.sv \
+	  rtl/top/rr_ahb_slave.sv rtl/top/rr_register_block.sv rtl/top/rr_host.sv \
+	  tb/models/ICGx2_ASAP7_75t_R.v tb/host/rr_host_unit_tb.sv > $(BUILD)/unit/host/build.log 2>&1
+	$(BUILD)/unit/host/obj/tb | tee $(BUILD)/unit/host/run.log | tail -n 3
+	tail -n 20 $(BUILD)/unit/host/run.log | grep -q '^BENCH PASS'
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_OUT = $(BUILD)/ci
+
+.PHONY: ci-signoff-sources ci-flow ci-early signoff
+ci-signoff-sources:
+	signoff run signoff/rr_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/rr_core_sources
+	signoff run signoff/rr_tile.toml --only lock,design,bench --out $(CI_OUT)/rr_tile_sources
+
+# The flow at full size through routing at both levels, the equivalence of
+# both netlists, the floorplan check, the constraints on the placed DEFs, and
+# the final slack and router markers against the open items.
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) equivalence-tile equivalence-core
+	$(MAKE) tile-final core-final
+	$(MAKE) layout-check
+	$(MAKE) ci-early
+	python3 flow/check_gate.py rr_tile rr_core
+
+ci-early:
+	signoff run signoff/rr_tile.toml --early build/rr_tile/layout/6_place.def --out $(CI_OUT)/rr_tile_early
+	signoff run signoff/rr_core.toml --early build/rr_core/layout/6_place.def --out $(CI_OUT)/rr_core_early
+
+# Whole sign-off of both levels, tile first
+signoff:
+	$(MAKE) tile-final core-final core-checks tile-clock-check tile-scan reset-check
+	signoff run signoff/rr_tile.toml --out build/signoff/rr_tile
+	signoff run signoff/rr_core.toml --out build/signoff/rr_core
