@@ -62,13 +62,9 @@
     "plusargs": [
       "+test=workload",
       "+test=blocks",
-      "+test=ahb",
+      "+test=ahb+fabric_reset+reset_min+reset_in_transfer",
       "+test=straddle",
-      "+test=row_end",
-      "+test=fabric_reset",
-      "+test=reset_in_transfer",
-      "+test=core_reset",
-      "+test=reset_min",
+      "+test=row_end+core_reset",
       "+test=shift",
       "+test=stall"
     ]

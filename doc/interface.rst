@@ -132,7 +132,7 @@ The content and order of both streams are given in the Daroca-RR
 specification, sections 5 and 6. ``mask_ready`` is 0 while the core is idle,
 while the core is in reset, while both buffers hold blocks that are not yet
 rendered, and while the write queue is full. ``out_valid`` is 0 while the core
-is in reset.
+is in reset, and ``out_last`` is 0 whenever ``out_valid`` is 0.
 
 4 Tile ports
 ============

@@ -78,12 +78,11 @@ class Case:
             used.update(range(s_min, s_max + 2))
         return sorted(used)
 
-    def random_kernels(self, limit=TAP_LIMIT):
+    def random_kernels(self, limit=TAP_LIMIT, rng=None):
+        rng = rng or self.rng
         for q in self.samples_used():
-            self.kernels[q] = [
-                ([self.rng.randint(-limit, limit - 1) for _ in range(rr.TAPS)],
-                 [self.rng.randint(-limit, limit - 1) for _ in range(rr.TAPS)])
-                for _ in range(rr.KERNELS)]
+            self.kernels[q] = [random_taps(rng, limit)
+                               for _ in range(rr.KERNELS)]
 
     def sample_taps(self, q):
         return self.kernels[q]
@@ -91,6 +90,17 @@ class Case:
     def render(self):
         return rr.render_run(self.lanes, self.first_pass, self.sample_taps,
                              self.entries, self.weights, self.image)
+
+
+def random_taps(rng, limit):
+    return ([rng.randint(-limit, limit - 1) for _ in range(rr.TAPS)],
+            [rng.randint(-limit, limit - 1) for _ in range(rr.TAPS)])
+
+
+def shared_rng(name, lanes):
+    """Cases that run one after another in a bench run draw their kernels
+    from one seed, so that the grid words they load are the same."""
+    return random.Random("%s/L%d" % (name, lanes))
 
 
 def intensities(results):
@@ -168,9 +178,10 @@ def case_row_end(lanes):
 
 
 AMPLITUDES = [0, 1, 2, 3, 4, 6, 8, 12, 16, 32, 64, 255]
+SMALL_SIGNAL_SAMPLE = 0
 
 
-def small_signal_case(name, lanes, shift, sample):
+def small_signal_case(name, lanes, shift):
     """Small taps and a mask whose pixel amplitude ramps up along the band,
     so a fixed small shift gives low, mid-range and saturated outputs."""
     case = Case(name, name, lanes, 3, 3)
@@ -182,8 +193,8 @@ def small_signal_case(name, lanes, shift, sample):
             amplitude = AMPLITUDES[i * len(AMPLITUDES) // len(row)]
             row[i] = case.rng.randint(0, amplitude)
     for p in case.run_passes():
-        case.set_pass_samples(p, lambda j: sample)
-    case.random_kernels(8)
+        case.set_pass_samples(p, lambda j: SMALL_SIGNAL_SAMPLE)
+    case.random_kernels(8, shared_rng("small_signal", lanes))
 
     outputs = [rr.round_output(i, shift) for i in intensities(case.render())]
     saturated = sum(v == SATURATED for v in outputs) / len(outputs)
@@ -194,11 +205,26 @@ def small_signal_case(name, lanes, shift, sample):
 
 
 def case_shift0(lanes):
-    return small_signal_case("shift0", lanes, 0, 0)
+    return small_signal_case("shift0", lanes, 0)
 
 
 def case_shift1(lanes):
-    return small_signal_case("shift1", lanes, 1, 2)
+    return small_signal_case("shift1", lanes, 1)
+
+
+OFFCENTRE_TAP = 300
+FULL_SCALE_SAMPLE = 5
+
+
+def full_scale_kernels(case):
+    """Kernel 0 holds the single off-centre tap and kernels 1 to 5 are
+    random at full scale. shiftmax weighs them all, offcentre only kernel 0."""
+    rng = shared_rng("full_scale", case.lanes)
+    for q in case.samples_used():
+        single = ([0] * rr.TAPS, [0] * rr.TAPS)
+        single[0][rr.tap_number(0, 0)] = OFFCENTRE_TAP
+        case.kernels[q] = [single] + [random_taps(rng, TAP_LIMIT)
+                                      for _ in range(rr.KERNELS - 1)]
 
 
 def case_shiftmax(lanes):
@@ -206,12 +232,9 @@ def case_shiftmax(lanes):
     case.shift = 63
     case.weights = [4095] * rr.KERNELS
     for p in case.run_passes():
-        case.set_pass_samples(p, lambda j: 11)
-    case.random_kernels()
+        case.set_pass_samples(p, lambda j: FULL_SCALE_SAMPLE)
+    full_scale_kernels(case)
     return case
-
-
-OFFCENTRE_TAP = 300
 
 
 def offcentre_pixels(case):
@@ -235,12 +258,9 @@ def case_offcentre(lanes):
     for y, x, value in offcentre_pixels(case):
         case.image.set(y, x, value)
     for p in case.run_passes():
-        case.set_pass_samples(p, lambda j: 6)
-    for q in case.samples_used():
-        taps = [([0] * rr.TAPS, [0] * rr.TAPS) for _ in range(rr.KERNELS)]
-        taps[0][0][rr.tap_number(0, 0)] = OFFCENTRE_TAP
-        case.kernels[q] = taps
-    case.weights[0] = 1
+        case.set_pass_samples(p, lambda j: FULL_SCALE_SAMPLE)
+    full_scale_kernels(case)
+    case.weights = [1] + [0] * (rr.KERNELS - 1)
     case.saturation_limit = 0
     case.stretch = False
     return case

@@ -1123,6 +1123,7 @@ module rr_core_tb;
     int          first;
     int          id;
     int          errors;
+    int          skipped;
     logic [15:0] addr;
     set_deadline(real'(setup_count) * 100.0 + 10000.0);
     ahb_idle();
@@ -1139,12 +1140,20 @@ module rr_core_tb;
       end
     end
 
+    // The memories keep their content through both resets, so a grid or
+    // weight-map slice that this run has already stored is not written again.
+    skipped = 0;
     for (int i = 0; i < setup_count - 1; i++) begin
       addr = setup_mem[i][47:32];
-      if (!(settings_only && addr >= WMAP_BASE)) begin
+      if (addr >= WMAP_BASE && (settings_only || (model_known(addr) && model_value(addr) === setup_mem[i][31:0]))) begin
+        skipped++;
+      end else begin
         ahb_push(1'b1, addr, setup_mem[i][31:0], SIZE_WORD, TRANS_NONSEQ, id);
         model_write(addr, setup_mem[i][31:0]);
       end
+    end
+    if (!settings_only && skipped > 0) begin
+      note($sformatf("case %s: %0d memory writes already in place", case_name, skipped));
     end
     ahb_idle();
     errors = 0;
@@ -2217,6 +2226,38 @@ module rr_core_tb;
   // Main
   // ==========================================================================
 
+  string test_list;
+  int    test_start;
+
+  task automatic run_test();
+    note($sformatf("test %s", test_name));
+    case (test_name)
+      "workload":          test_workload();
+      "blocks":            test_blocks();
+      "ahb":               test_ahb();
+      "straddle":          test_straddle();
+      "row_end":           test_row_end();
+      "fabric_reset":      test_fabric_reset();
+      "reset_in_transfer": test_reset_in_transfer();
+      "core_reset":        test_core_reset();
+      "reset_min":         test_reset_min();
+      "shift":             test_shift();
+      "stall":             test_stall();
+      default:             report_error($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Both resets fall together, as at power-on. The next test releases them.
+  // The memories and the bench's image of them are kept.
+  task automatic restart_bench();
+    ahb_idle();
+    wait_core_cycles(20);
+    set_deadline(1.0e6);
+    @(negedge hclk);
+    core_rst_n = 1'b0;
+    hresetn    = 1'b0;
+  endtask
+
   initial begin
     core_rst_n          = 1'b0;
     hresetn             = 1'b0;
@@ -2305,24 +2346,24 @@ module rr_core_tb;
     end
     model_core_reset();
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
-    note($sformatf("test %s, core_clk period %0.4f ns", test_name, core_period_ns));
-    case (test_name)
-      "workload":          test_workload();
-      "blocks":            test_blocks();
-      "ahb":               test_ahb();
-      "straddle":          test_straddle();
-      "row_end":           test_row_end();
-      "fabric_reset":      test_fabric_reset();
-      "reset_in_transfer": test_reset_in_transfer();
-      "core_reset":        test_core_reset();
-      "reset_min":         test_reset_min();
-      "shift":             test_shift();
-      "stall":             test_stall();
-      default:             report_error($sformatf("unknown test %s", test_name));
-    endcase
+    note($sformatf("test %s, core_clk period %0.4f ns", test_list, core_period_ns));
+
+    // Tests joined by '+' share one run, each from a new power-on reset.
+    test_start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == "+") begin
+        test_name = test_list.substr(test_start, i - 1);
+        if (test_start > 0) begin
+          restart_bench();
+        end
+        run_test();
+        test_start = i + 1;
+      end
+    end
+    test_name = test_list;
     wait_core_cycles(200);
     finish_bench();
   end

@@ -276,7 +276,9 @@ module rr_output_unit #(
   end
 
   assign out_valid = port_valid;
-  assign out_last  = port_last;
+  // The data registers carry no reset, so the mark is qualified by the
+  // valid bit to keep it at 0 while no beat is offered.
+  assign out_last  = port_valid & port_last;
   assign out_data  = port_data;
 
 endmodule

@@ -109,7 +109,16 @@ module rr_sequencer #(
     end
   end
 
-  assign start_ok   = have_next && params_ready && buffer_full[next_buffer] && slot_free;
+  // The start conditions are taken a cycle late. None of them can fall
+  // without a pass start, and a pass lasts far longer than the cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_ok <= 1'b0;
+    end else begin
+      start_ok <= have_next && params_ready && buffer_full[next_buffer] && slot_free;
+    end
+  end
+
   assign start_pass = start_ok && (running ? end_of_pass : run_active);
 
   // --------------------------------------------------------------------------
