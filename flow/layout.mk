@@ -109,10 +109,97 @@ $(CORE_LAYOUT)/3_macros.odb:    $(CORE_LAYOUT)/2_pins.odb
 $(CORE_LAYOUT)/4_pdn.odb:       $(CORE_LAYOUT)/3_macros.odb
 $(CORE_LAYOUT)/5_scan_swap.odb: $(CORE_LAYOUT)/4_pdn.odb
 $(CORE_LAYOUT)/6_place.odb:     $(CORE_LAYOUT)/5_scan_swap.odb
+$(CORE_LAYOUT)/7_scan_stitch.odb: $(CORE_LAYOUT)/6_place.odb flow/common/scan.tcl flow/common/clock_balance.tcl
+$(CORE_LAYOUT)/8_cts.odb:       $(CORE_LAYOUT)/7_scan_stitch.odb flow/common/clock_balance.tcl
+$(CORE_LAYOUT)/9_route.odb:     $(CORE_LAYOUT)/8_cts.odb flow/common/clock_balance.tcl
+$(CORE_LAYOUT)/10_eco.odb:      $(CORE_LAYOUT)/9_route.odb
 
 $(CORE_LAYOUT)/%.odb: flow/rr_core/%.tcl $(CORE_SCRIPTS)
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) $<
+
+# The chain report is written by the stitch stage.
+$(CORE_LAYOUT)/reports/scan_chains.txt: $(CORE_LAYOUT)/7_scan_stitch.odb
+
+# ----------------------------------------------------------------------------
+# rr_core final database, GDS and hand-off views
+# ----------------------------------------------------------------------------
+CORE_VIEWS_DIR = $(CORE_LAYOUT)/views
+
+$(CORE_LAYOUT)/final.odb: $(CORE_LAYOUT)/10_eco.odb flow/rr_core/11_final.tcl $(CORE_SCRIPTS)
+	$(LAYOUT_RUN) flow/rr_core/11_final.tcl
+
+$(CORE_LAYOUT)/final.def $(CORE_LAYOUT)/final.v $(CORE_LAYOUT)/final.spef: $(CORE_LAYOUT)/final.odb
+
+# The tile's own GDS goes in beside the cells, and its LEF is named by its
+# full path, because relative paths count from the DEF's folder. The platform
+# ships no layout of the SRAMs, which stay empty cells.
+CORE_CELL_LEFS = $(TILE_CELL_LEFS) $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef \
+                 $(abspath $(TILE_ABSTRACT)/rr_tile.lef)
+CORE_CELL_GDS  = $(TILE_CELL_GDS) $(TILE_LAYOUT)/final.gds
+CORE_EMPTY     = fakeram_256x128 fakeram_256x64
+
+$(CORE_LAYOUT)/final.gds: $(CORE_LAYOUT)/final.def $(TILE_LAYOUT)/final.gds flow/common/gds_merge.py
+	$(PYTHON_EXE) flow/common/gds_merge.py --def $< --tech $(ASAP7)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CORE_CELL_LEFS)) $(addprefix --gds ,$(CORE_CELL_GDS)) \
+	  $(addprefix --empty ,$(CORE_EMPTY)) --top rr_core --overwrite --out $@.tmp > $(CORE_LAYOUT)/final_gds.log 2>&1 \
+	  || { cat $(CORE_LAYOUT)/final_gds.log; exit 1; }
+	mv $@.tmp $@
+
+CORE_VIEWS = $(CORE_VIEWS_DIR)/rr_core.lef \
+             $(foreach corner,$(TILE_CORNERS),$(CORE_VIEWS_DIR)/rr_core_$(corner).lib)
+
+$(CORE_VIEWS_DIR)/rr_core_%.lib: $(CORE_LAYOUT)/final.odb flow/rr_core/12_views.tcl $(CORE_SCRIPTS)
+	@mkdir -p $(@D)
+	LAYOUT_CORNER=$* $(LAYOUT_RUN) flow/rr_core/12_views.tcl
+
+$(CORE_VIEWS_DIR)/rr_core_%.spef: $(CORE_VIEWS_DIR)/rr_core_%.lib
+$(CORE_VIEWS_DIR)/rr_core.lef $(CORE_VIEWS_DIR)/rr_core.v $(CORE_VIEWS_DIR)/rr_core.sdc: \
+  $(CORE_VIEWS_DIR)/rr_core_slow.lib
+
+# ----------------------------------------------------------------------------
+# rr_core timing and clock across the hierarchy, and picture
+# ----------------------------------------------------------------------------
+# Both read the top's final netlist and SPEF and every tile instance's
+# netlist and SPEF, at SS and FF.
+HIERARCHY_INPUTS = $(CORE_LAYOUT)/final.v $(CORE_LAYOUT)/final.spef \
+                   $(TILE_LAYOUT)/final.v $(TILE_ABSTRACT)/rr_tile_slow.spef $(TILE_ABSTRACT)/rr_tile_fast.spef
+CORE_CHECKS = build/rr_core/checks
+
+# The make include of the tools may name a faster timer for the flat runs.
+HIERARCHY_RUN ?= $(VIEW_RUN)
+
+$(CORE_CHECKS)/hierarchy_timing.txt: $(HIERARCHY_INPUTS) flow/check_hierarchy_timing.tcl flow/common/hierarchy.tcl
+	@mkdir -p $(@D)
+	@rm -f $@.tmp
+	for corner in $(CLOCK_CHECK_CORNERS); do for mode in func shift; do \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode $(HIERARCHY_RUN) flow/check_hierarchy_timing.tcl >> $@.tmp 2>&1 \
+	    || { grep -E "^(PASS|FAIL) " $@.tmp; exit 1; }; \
+	done; done
+	grep -E "^(PASS|FAIL) " $@.tmp
+	mv $@.tmp $@
+
+$(CORE_CHECKS)/clock_hierarchy.txt: $(HIERARCHY_INPUTS) flow/check_clock_hierarchy.tcl flow/common/hierarchy.tcl
+	@mkdir -p $(@D)
+	@rm -f $@.tmp
+	for corner in $(CLOCK_CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner $(HIERARCHY_RUN) flow/check_clock_hierarchy.tcl >> $@.tmp 2>&1 \
+	    || { grep -E "^(PASS|FAIL) " $@.tmp; exit 1; }; \
+	done
+	grep -E "^(PASS|FAIL) " $@.tmp
+	mv $@.tmp $@
+
+doc/images/rr_core_routed.png: $(CORE_LAYOUT)/final.def flow/common/routed_picture.tcl
+	@mkdir -p $(@D)
+	LAYOUT_LEVEL=rr_core $(VIEW_RUN) flow/common/routed_picture.tcl
+
+.PHONY: core-route core-final core-gds core-views core-checks core-picture
+core-route:   $(CORE_LAYOUT)/9_route.odb
+core-final:   $(CORE_LAYOUT)/final.odb $(CORE_LAYOUT)/final.gds $(CORE_VIEWS)
+core-gds:     $(CORE_LAYOUT)/final.gds
+core-views:   $(CORE_VIEWS)
+core-checks:  $(CORE_CHECKS)/hierarchy_timing.txt $(CORE_CHECKS)/clock_hierarchy.txt
+core-picture: doc/images/rr_core_routed.png
 
 # ----------------------------------------------------------------------------
 # Floorplan check and pictures

@@ -140,8 +140,35 @@ The flat timing and clock checks read the top's final netlist and SPEF
 together with the tile's routed netlist and the tile's SPEF under each of
 the 12 tile instances.
 
-9 Unchecked
-===========
+Neither check has been run yet, on the layout or on a bad input, so both
+stand unchecked.
+
+9 Sign-off
+==========
+
+The sign-off run was started on this layout and had not ended when this
+record was written. The checks below had failed by then.
+
+=============  ==============================================================
+Check          Cause
+=============  ==============================================================
+structure      htrans[0] is an unread input not listed under [[allow]]
+equiv, rtl     the RTL and the synthesized netlist changed after this layout
+               was placed (u_sequencer.start_ok, 88 registers, mask_ready
+               and out_valid)
+gatesim        the same change: mask_ready and out_valid differ in reset
+crossings      hresetn reaches u_host.u_ahb_slave.hreadyout and hresp as if
+               they were synchronizer first stages
+drc            M4.S.2 (680), M6.W.2 (673) and V7.M7.EN.1 (169) at the grid's
+               M5 to M8 connections and beside the mask-band SRAMs
+ir             6.4% on VDD and 8.6% on VSS at the north edge, against 2.5%
+=============  ==============================================================
+
+Placement, grid, power, lvs, macros and mutants passed.
+
+10 Unchecked
+============
 
 The setup misses of section 3 are left open. The SRAMs have no layout in
-the kit, so they stand as empty cells in the GDS.
+the kit, so they stand as empty cells in the GDS. The routed picture is
+392 KB, drawn before its width was reduced, and has not been drawn again.

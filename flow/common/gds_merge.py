@@ -14,6 +14,10 @@ parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--gds", action="append", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--empty", action="append", default=[],
+                    help="macro without layout, kept as an empty cell of its name")
+parser.add_argument("--overwrite", action="store_true",
+                    help="a later GDS replaces cells of the same name, as a block's GDS that carries library cells")
 arguments = parser.parse_args()
 
 # ----------------------------------------------------------------------------
@@ -39,16 +43,29 @@ if top is None:
 # ----------------------------------------------------------------------------
 # Cell layouts
 # ----------------------------------------------------------------------------
+# A hardened block's GDS carries its own copy of the library cells. Read
+# plainly, the copies would add every shape a second time.
+gds_options = db.LoadLayoutOptions()
+if arguments.overwrite:
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for gds in arguments.gds:
-    layout.read(gds)
+    layout.read(gds, gds_options)
 
 # Library cells that the tile does not use
 for cell_index in list(layout.each_top_cell()):
     if cell_index != top.cell_index():
         layout.delete_cell_rec(cell_index)
 
+# Macros that ship without layout stay as empty cells, so that their
+# instances keep their names and places.
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if cell.is_ghost_cell() and cell.name in arguments.empty:
+        cell.ghost_cell = False
+
 missing = sorted(layout.cell(index).name for index in top.each_child_cell()
-                 if layout.cell(index).is_ghost_cell() or layout.cell(index).is_empty())
+                 if layout.cell(index).name not in arguments.empty
+                 and (layout.cell(index).is_ghost_cell() or layout.cell(index).is_empty()))
 if missing:
     sys.exit(f"gds_merge: {len(missing)} cells without layout: {' '.join(missing[:10])}")
 

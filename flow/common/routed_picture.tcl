@@ -23,10 +23,10 @@ read_def $layout/final.def
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-# The supply nets would cover the signal wires, and the tile is drawn small
-# to keep the file under 150 KB.
+# The supply nets would cover the signal wires. Both levels are drawn small
+# to keep each file under 200 KB.
 set options {}
 foreach control {Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image {*}$options -width [dict get {rr_tile 200 rr_core 1000} $level] doc/images/${level}_routed.png
+save_image {*}$options -width [dict get {rr_tile 200 rr_core 480} $level] doc/images/${level}_routed.png

@@ -70,9 +70,11 @@ set array_top [expr {$last_row_y + ($tile_rows - 1) * $row_pitch + $tile_height}
 # ----------------------------------------------------------------------------
 # Kernel grid and weight map
 # ----------------------------------------------------------------------------
-# Three columns of three, stacked flush from the south edge. The first column
+# Three columns of three, stacked from the south edge. The first column
 # faces east and the second west across the kernel channel, and the third
-# stands flush behind the second, facing the array.
+# stands flush behind the second, facing the array. A gap of one row pair is
+# left between stacked macros, because the top pin of each touches its edge
+# and the router shorted it to the macro above.
 set wide_macros [instances_of $kernel_master]
 set weight_map  [lsearch -all -inline -glob $wide_macros $weight_pattern]
 if {[llength $weight_map] != 1} {
@@ -87,7 +89,7 @@ set column_orientation {MY R0 MY}
 set slot 0
 foreach name [concat $kernel_grid $weight_map] {
   set column [expr {$slot / 3}]
-  set y [expr {$core_bottom + ($slot % 3) * $kernel_height}]
+  set y [snap [expr {$core_bottom + ($slot % 3) * ($kernel_height + $kernel_gap)}]]
   fix_macro $name [lindex $column_x $column] $y [lindex $column_orientation $column]
   incr slot
 }

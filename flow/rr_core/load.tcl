@@ -3,10 +3,15 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source flow/common/layout_procs.tcl
 
-proc read_libraries {} {
+# With several corners each library is read for its own corner. The SRAMs
+# have a typical view only, which serves every corner under the SDC's
+# derates.
+proc read_libraries {{corners slow}} {
   global platform vt_flavours kernel_master band_master tile_abstract tile_master
   set names [dict create L LVT R RVT SL SLVT]
+  set tags  [dict create slow SS typ TT fast FF]
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_flavours {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -15,21 +20,31 @@ proc read_libraries {} {
   read_lef $platform/lef/$band_master.lef
   read_lef $tile_abstract/$tile_master.lef
 
-  foreach vt $vt_flavours {
-    set name [dict get $names $vt]
-    foreach group {
-      INVBUF_%s_SS_nldm_220122.lib.gz
-      SIMPLE_%s_SS_nldm_211120.lib.gz
-      AO_%s_SS_nldm_211120.lib.gz
-      OA_%s_SS_nldm_211120.lib.gz
-      SEQ_%s_SS_nldm_220123.lib
-    } {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $name]
-    }
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $platform/lib/NLDM/$kernel_master.lib
-  read_liberty $platform/lib/NLDM/$band_master.lib
-  read_liberty $tile_abstract/${tile_master}_slow.lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    foreach vt $vt_flavours {
+      set name [dict get $names $vt]
+      foreach group {
+        INVBUF_%s_%s_nldm_220122.lib.gz
+        SIMPLE_%s_%s_nldm_211120.lib.gz
+        AO_%s_%s_nldm_211120.lib.gz
+        OA_%s_%s_nldm_211120.lib.gz
+        SEQ_%s_%s_nldm_220123.lib
+      } {
+        read_liberty {*}$corner_option \
+          $platform/lib/NLDM/asap7sc7p5t_[format $group $name [dict get $tags $corner]]
+      }
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/$kernel_master.lib
+    read_liberty {*}$corner_option $platform/lib/NLDM/$band_master.lib
+    read_liberty {*}$corner_option $tile_abstract/${tile_master}_$corner.lib
+  }
 }
 
 proc read_constraints {{mode func}} {
@@ -40,9 +55,9 @@ proc read_constraints {{mode func}} {
   set_dont_use $dont_use
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners slow}} {
   global layout_dir
-  read_libraries
+  read_libraries $corners
   read_db $layout_dir/$stage.odb
   read_constraints
 }
@@ -65,4 +80,40 @@ proc scan_twin {master_name} {
 proc snap {value} {
   global place_step
   expr {round($value / $place_step) * $place_step}
+}
+
+# core_clk sinks for the balance: every flop and SRAM clock pin of the top,
+# and each tile's clock pin with the tile's own latency at the corner.
+proc core_clock_sinks {corner} {
+  global tile_clock_latency kernel_master band_master sram_clock_pin
+  set sinks {}
+  set core_flops {}
+  foreach inst [clocked_flops core_clk] {
+    dict set core_flops [$inst getName] 1
+  }
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[dict exists $core_flops [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      lappend sinks [list $pin 0 0]
+    }
+  }
+  foreach pin [get_pins */$sram_clock_pin] {
+    if {[get_property [$pin instance] ref_name] in [list $kernel_master $band_master]} {
+      lappend sinks [list $pin 0 0 0]
+    }
+  }
+  foreach pin [get_pins u_tile_*/core_clk] {
+    lappend sinks [list $pin {*}[dict get $tile_clock_latency $corner]]
+  }
+  return $sinks
+}
+
+# ----------------------------------------------------------------------------
+# Router hooks
+# ----------------------------------------------------------------------------
+proc clock_tree_options {} {
+  return {}
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
 }

@@ -42,6 +42,7 @@ set place_step          0.048
 
 set west_strip          24.0
 set kernel_channel      20.0
+set kernel_gap          2.16
 set array_approach      16.0
 
 # Tile array: 4 columns by 3 rows, tile t at column t mod 4 and row t / 4,
@@ -112,3 +113,63 @@ set repair_rounds       3
 set feed_prefixes       {u_column_stage_%d.tile_ u_column_stage_%d.reset_out}
 set result_prefixes     {u_column_stage_%d.res_}
 set head_width          20.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The tiles' chains use ports 0 to 23. The top's own chains follow, by clock.
+# A strip of eight rows is the step in which a chain column is walked.
+#                       clock     chain ports
+set scan_domains {
+                        {core_clk {24 25 26 27 28 29}}
+                        {hclk     {30 31}}
+}
+set scan_strip          2.16
+set sync_first_stages   {u_reset.*.first_stage* u_host.*u_*_sync.first_stage*}
+
+#                       master               pitch  loads
+set scan_en_levels {
+                        {BUFx4_ASAP7_75t_L   6.0    24}
+                        {BUFx8_ASAP7_75t_L   24.0   16}
+                        {BUFx12_ASAP7_75t_L  96.0   12}
+}
+set scan_en_root        BUFx12_ASAP7_75t_L
+set port_buffer         BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The tiles' routed clock latency at SS and FF, earliest and latest flop,
+# counts into every tile clock pin. The tree builder aims at 50 ps of skew
+# and the balance at 70 ps over every flop, tiles included, under the 120 ps
+# limit, because routing widened the tile's spread by up to 15 ps.
+set tile_clock_latency {slow {191.2 228.4} fast {111.2 136.4}}
+set clock_gate_master       ICGx4_ASAP7_75t_L
+set clock_wire_layer        M5
+set clock_buffers           BUFx12_ASAP7_75t_L
+set clock_root_buffer       BUFx12_ASAP7_75t_L
+set clock_cluster_size      24
+set clock_cluster_diameter  20
+set clock_skew_aim          50
+set clock_delay_cells       {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set balance_aim             70
+set balance_rounds          6
+set sram_clock_pin          clk
+set setup_margin            10
+set hold_margin             10
+set eco_hold_floor          10
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set filler_masters      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Cells without logic, left out of the written netlists
+set physical_only       {FILLER* TAPCELL*}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# Resistance of the grid layers per square, from the extraction rules
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3

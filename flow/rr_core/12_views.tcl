@@ -1,0 +1,58 @@
+# ============================================================================
+# 12_views.tcl : rr_core hand-off views of one corner
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Each corner gets a session of its own, because with several corners loaded
+# every view takes the slow corner's clock-to-output.
+set corner $::env(LAYOUT_CORNER)
+set views_dir $layout_dir/views
+file mkdir $views_dir
+
+read_libraries $corner
+read_db $layout_dir/final.odb
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The views are written without the SDC's driving cells, which the timing
+# model would otherwise count into every arc. set_driving_cell is turned
+# into a no-op while the SDC is read. The case on scan_en is lifted, so that
+# the view holds the capture and the shift arcs alike.
+set ::clock_tree_built 1
+set muted {}
+foreach command {::set_driving_cell ::sta::set_driving_cell} {
+  if {[info commands $command] ne ""} {
+    rename $command ${command}_saved
+    proc $command {args} {}
+    lappend muted $command
+  }
+}
+read_constraints
+foreach command $muted {
+  rename $command {}
+  rename ${command}_saved $command
+}
+if {$corner eq "slow"} {
+  write_sdc $views_dir/$design.sdc
+}
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views_dir/${design}_$corner.spef
+read_spef $views_dir/${design}_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_verilog -remove_cells [physical_masters] $views_dir/$design.v
+}
