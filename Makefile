@@ -118,21 +118,29 @@ host-unit:
 # ----------------------------------------------------------------------------
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci-signoff-sources ci-flow ci-early signoff
+.PHONY: ci-signoff-sources ci-flow ci-floorplan ci-early signoff
 ci-signoff-sources:
-	signoff run signoff/rr_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/rr_core_sources
+	signoff run signoff/rr_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rr_core_sources
 	signoff run signoff/rr_tile.toml --only lock,design,bench --out $(CI_OUT)/rr_tile_sources
 
 # The flow at full size through routing at both levels, the equivalence of
 # both netlists, the floorplan check, the constraints on the placed DEFs, and
 # the final slack and router markers against the open items.
+# The top is synthesized in a make of its own once the tile's views exist,
+# because the view is found when the Makefile is read.
 ci-flow:
-	$(MAKE) synth
-	$(MAKE) equivalence-tile equivalence-core
-	$(MAKE) tile-final core-final
-	$(MAKE) layout-check
+	$(MAKE) synth-tile equivalence-tile
+	$(MAKE) tile-final
+	$(MAKE) synth-core equivalence-core
+	$(MAKE) core-final
+	$(MAKE) ci-floorplan
 	$(MAKE) ci-early
 	python3 flow/check_gate.py rr_tile rr_core
+
+# The floorplan check's verdicts are held to the open items by the gate.
+ci-floorplan: $(TILE_LAYOUT)/6_place.odb $(CORE_LAYOUT)/6_place.odb
+	-LAYOUT_LEVEL=rr_tile $(VIEW_RUN) flow/check_floorplan.tcl > $(TILE_LAYOUT)/check_floorplan.log 2>&1
+	-LAYOUT_LEVEL=rr_core $(VIEW_RUN) flow/check_floorplan.tcl > $(CORE_LAYOUT)/check_floorplan.log 2>&1
 
 ci-early:
 	signoff run signoff/rr_tile.toml --early build/rr_tile/layout/6_place.def --out $(CI_OUT)/rr_tile_early

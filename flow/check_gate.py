@@ -56,6 +56,21 @@ for level in sys.argv[1:]:
             failed.append(f"{level}: {report} has text but no readable marker")
         if stage == "10_eco" and markers:
             failed.append(f"{level}: {markers} router markers after the ECO")
+    # Floorplan check, whose every failed item must be an open item
+    floorplan_log = Path("build") / level / "layout" / "check_floorplan.log"
+    if not floorplan_log.is_file():
+        failed.append(f"{level}: {floorplan_log} is missing")
+    else:
+        text = floorplan_log.read_text()
+        if not re.search(rf"(?m)^check_floorplan {level}: ", text):
+            failed.append(f"{level}: the floorplan check did not finish")
+        for item in re.findall(r"(?m)^FAIL\s+(\S+)", text):
+            key = f"{level}:floorplan:{item}"
+            verdict = "listed" if key in pending else "NOT LISTED"
+            print(f"{level}: floorplan item {item} failed, {verdict} in pending")
+            if key not in pending:
+                failed.append(f"{level}: floorplan item {item}")
+
     print(f"{level}: " + ", ".join(f"{name} {figures[name]:g}" for name in sorted(slack_names)))
 
 for line in failed:

@@ -52,6 +52,7 @@ reason = "asynchronous core reset, synchronized into core_clk and into hclk"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["hresetn"]
+to     = ["u_reset.u_fabric_reset_sync.first_stage"]
 reason = "the fabric reset is synchronized into core_clk for the handshake's core side"
 
 [[crossing]]
@@ -75,6 +76,12 @@ scheme   = "qualified"
 from     = ["u_host.u_register_block.response_error", "u_host.u_register_block.response_read_data"]
 gated_by = ["u_host.u_ahb_slave.u_acknowledge_sync.second_stage"]
 reason   = "held while the acknowledge is high, read only after the synchronized acknowledge"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] is read"
 
 # Scan
 [[inserted]]

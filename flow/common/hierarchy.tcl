@@ -58,10 +58,13 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 # ----------------------------------------------------------------------------
 read_verilog $tile_netlist
 read_verilog $top_netlist
-link_design rr_core
+link_design -hier rr_core
 
 read_spef $top_spef
-set tiles [get_cells u_tile_*]
+set tiles {}
+for {set index 0} {$index < 12} {incr index} {
+  lappend tiles {*}[get_cells -quiet u_tile_$index]
+}
 if {[llength $tiles] != 12} {
   puts "FAIL  $corner: [llength $tiles] tile instances, 12 expected"
   exit 1
@@ -73,7 +76,11 @@ foreach tile $tiles {
 # Every driver must have its wire. A line of the report that cannot be read
 # fails the check rather than count as clean.
 proc unannotated_drivers {} {
-  set text [sta::with_output_to_variable report report_parasitic_annotation]
+  set report_file build/rr_core/checks/annotation_$::corner.rpt
+  report_parasitic_annotation > $report_file
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
   set total 0
   set found 0
   foreach line [split $text \n] {
