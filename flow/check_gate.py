@@ -65,7 +65,7 @@ for level in sys.argv[1:]:
         if not re.search(rf"(?m)^check_floorplan {level}: ", text):
             failed.append(f"{level}: the floorplan check did not finish")
         for item in re.findall(r"(?m)^FAIL\s+(\S+)", text):
-            key = f"{level}:floorplan:{item}"
+            key = f"{level}_floorplan_{item}"
             verdict = "listed" if key in pending else "NOT LISTED"
             print(f"{level}: floorplan item {item} failed, {verdict} in pending")
             if key not in pending:
