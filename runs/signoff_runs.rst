@@ -1,0 +1,71 @@
+.. ==========================================================================
+.. signoff_runs.rst : whole sign-off runs of both levels
+.. ==========================================================================
+
+=========================
+Sign-off runs of the core
+=========================
+
+1 rr_core, first whole run
+==========================
+
+The first whole run of the top read the routed top built over commit
+b12195d, with the tile's routed views. It ended after the corners check, so
+clocks, sdc, constrained, exceptions, routing, levels, goals and record were
+not judged. The checks that ran gave these verdicts.
+
+==========  =======  ==========================================================
+Check       Verdict  Figure or cause
+==========  =======  ==========================================================
+lock        PASS
+design      PASS
+bench       PASS     bench_pass_cycles 1452
+coverage    PASS     99.5% of lines, 98.8% of branches
+mutants     PASS     28 of 30 and 17 of 20 caught
+size        PASS
+structure   FAIL     htrans[0] unread and not listed
+equiv       FAIL     layout older than the RTL: mask_ready, out_valid, 88
+                     registers
+rtl         FAIL     same cause
+gatesim     FAIL     11 of 22: out_valid 1 during core reset, same cause
+crossings   FAIL     the hresetn entry took every destination as a synchronizer
+placement   PASS
+grid        PASS
+power       PASS
+lvs         PASS
+macros      PASS
+electrical  PASS
+parasitics  PASS
+corners     PASS
+drc         FAIL     M4.S.2 680, M6.W.2 673, V7.M7.EN.1 169 markers
+ir          FAIL     VDD 6.40%, VSS 8.64% against 2.5%, at the north edge
+slack       FAIL     setup func SS -54.9 ps and output setup -45.0 ps, scan
+                     port paths only
+==========  =======  ==========================================================
+
+The equivalence, RTL and gate-level failures come from RTL changes that
+were made after the top was synthesized for this layout (the reset gating
+of mask_ready and out_valid, and the sequencer's start register). The
+structure and crossing entries were corrected in the configuration after
+the run. The slack misses lie on the paths between the scan ports and the
+tile chains, which keep the tester's 30% of the period in func mode across
+about 400 um of channel. A register stage for each tile chain at the top,
+in the channel head, would remove them. The IR drop peaks above the last
+row of bumps, which stops 32 um short of the north edge, where the SRAM
+clock buffers stand. The DRC markers lie on the grid's M6 and V7
+connections and beside the mask-band SRAM pins.
+
+2 rr_tile, second whole run
+===========================
+
+The second whole run of the tile read the routed tile built over commit
+dabb0b6 (its RTL unchanged since but for the source of the LANES default)
+after the first run had failed on the configuration only (the port
+budgets, a parameter override of the tile in the top's RTL, and no
+recorded figures). It ended in SIGNOFF FAIL with 25 checks
+passed and one failed: mutants caught 25 of 30 drawn over all modules
+against a bar of 26. The survivors lie in the register file's port-1 write
+decode and data and in a lane's active flag, which the cases' fixed ring
+positions and full active lane counts do not reach. Setup slack at SS was
++22.8 ps, hold at FF +9.7 ps, skew 39.1 ps, IR drop within 0.5%, DRC and
+LVS clean. The figures were recorded in runs/signoff.csv.

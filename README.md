@@ -19,9 +19,9 @@ GDS and hand-off views, and every run of the testbench passes. The open
 items, each with its figure, are listed in [signoff/pending](signoff/pending).
 
 The table gives the targets against the measured figures. The layout
-figures come from the flow at commit COMMIT_LAYOUT (work tree over
-b12195d for the top), the bench figures from `make test` and the sign-off
-command at commit COMMIT_FINAL.
+figures come from the flow at commit dabb0b6 (tile) and b12195d
+(top), the bench figures from `make test` and the sign-off
+command at commit e001e30.
 
 | Target | Limit | rr_tile | rr_core | Source |
 |---|---|---|---|---|
@@ -35,10 +35,13 @@ command at commit COMMIT_FINAL.
 | Placed cells (planned about 340,000) | | 26,206 a tile | 53,683 top, 368,155 in all | final stage reports |
 | Utilization | 66% tile, 62% top | 60.6% | 59.5% | final stage reports |
 | SLVT share of cells | 28% | 0% | 0% | synthesis counts |
-| Static IR drop | 0.5% tile, 2.5% top | IR_TILE | IR_CORE | sign-off `ir` |
-| Sign-off verdict | SIGNOFF PASS | VERDICT_TILE | VERDICT_CORE | `signoff run` |
+| Static IR drop | 0.5% tile, 2.5% top | within 0.5% (PASS) | 6.40% VDD, 8.64% VSS | sign-off `ir` |
+| Sign-off verdict | SIGNOFF PASS | FAIL: mutants 25 of 30 only | FAIL (run ended after corners) | `signoff run` |
 
-The core clock meets its period in the tile and in the top's register
+A clean rebuild of both levels from commit e001e30, as CI runs it, gave the top
++16.5 ps of setup slack at SS and +12.0 ps of hold at FF after routing, so
+the scan-port misses above belong to the older layout that the whole run
+read. The core clock meets its period in the tile and in the top's register
 paths. The top misses by up to 62.9 ps only on paths between the scan ports
 and the tile and top chains, which keep the tester's share of the period in
 the functional mode too. The GDS of each level holds the kit's SRAMs as
