@@ -1,3 +1,4 @@
+rtl/common/rr_pkg.sv
 tb/models/fakeram_256x128.v
 tb/models/fakeram_256x64.v
 tb/models/ICGx2_ASAP7_75t_R.v

@@ -6,7 +6,7 @@
 
 module rr_render_tb;
 
-  parameter int LANES = 8;
+  parameter int LANES = rr_pkg::LANES;
 
   localparam int ROW_PASSES = (2048 + LANES - 1) / LANES;
   localparam int LAST_LANES = 2048 - LANES * (ROW_PASSES - 1);
