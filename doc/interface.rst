@@ -243,9 +243,10 @@ Parameter write and tap_pass together    the write applies to the next pass
 Asserting core_rst_n resets the render logic, the register block (settings
 to their reset values, flags cleared), the band writer (both buffers empty),
 the output unit (both slots empty) and the tiles. The memories keep their
-contents. The hclk side keeps running. From two core_clk edges after
-core_rst_n falls until two edges after it rises, ``mask_ready`` and
-``out_valid`` are 0. From two hclk edges after core_rst_n falls until three
+contents. The hclk side keeps running. From the third core_clk edge after
+core_rst_n falls until at least the third edge after it rises,
+``mask_ready`` and ``out_valid`` are 0, since both come straight from
+registers that the synchronized reset clears. From two hclk edges after core_rst_n falls until three
 edges after it rises, every AHB access except IDLE and BUSY gets ERROR.
 
 After a core reset the core is idle. The next run accepts mask beats only

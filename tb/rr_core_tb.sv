@@ -975,7 +975,7 @@ module rr_core_tb;
   always @(posedge core_clk) begin
     logic reset_acting;
     core_cycle   = core_cycle + 1;
-    reset_acting = !core_reset_history[1];
+    reset_acting = !core_reset_history[2];
     if (reset_acting) begin
       core_checks_armed = 1'b1;
     end

@@ -36,6 +36,12 @@ module rr_core #(
   output logic [31:0] scan_out
 );
 
+  // The tiles are built for rr_pkg::LANES, so an override here alone would
+  // leave the top and the tiles out of step.
+  if (LANES != rr_pkg::LANES) begin : g_lanes_check
+    $error("rr_core: LANES = %0d differs from rr_pkg::LANES = %0d", LANES, rr_pkg::LANES);
+  end
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -283,13 +289,13 @@ module rr_core #(
   logic [71:0]  pix_addr1;
   logic [95:0]  pix_data1;
 
-  // Port handshakes are forced low from the second edge of a core reset,
-  // one edge before the units' own registers clear.
+  // Both handshakes leave straight from registers that the synchronized
+  // reset clears, so no gate stands between them and their pins.
   logic band_ready;
   logic output_valid;
 
-  assign mask_ready = band_ready & core_reset_n;
-  assign out_valid  = output_valid & core_reset_n;
+  assign mask_ready = band_ready;
+  assign out_valid  = output_valid;
 
   rr_band_writer #(
     .LANES (LANES)
