@@ -132,7 +132,7 @@ ci-flow:
 	$(MAKE) synth-tile equivalence-tile
 	$(MAKE) tile-final
 	$(MAKE) synth-core equivalence-core
-	$(MAKE) core-final
+	$(MAKE) core-final bump-sources-check
 	$(MAKE) ci-floorplan
 	$(MAKE) ci-early
 	python3 flow/check_gate.py rr_tile rr_core

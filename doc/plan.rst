@@ -408,6 +408,38 @@ Core clock                 core_clk                   north
 Scan                       scan_en, ``scan_*``        south
 =========================  =========================  =====
 
+10.3 Power grid
+---------------
+
+The core is fed by flip-chip bumps on a 50 um checkerboard, nine columns by
+nine rows centred on the die, VDD and VSS alternating, each with a 16 um pad.
+The top's grid is built from the layers below.
+
+======  ========  ========  ==================================================
+Layer   Width     Pitch     Use
+======  ========  ========  ==================================================
+M1, M2  0.018 um  row       cell rails
+M5      0.12 um   5.4 um    rails up to M8 over the logic
+M5      0.312 um  2.16 um   over the SRAMs, across their M4 supply pins
+M7      0.544 um  5.4 um    over the tiles, joined to their M6 supply pins
+M8      1.8 um    8 um      distribution east and west
+M9      1.8 um    7 um      distribution north and south, fed by the bumps
+======  ========  ========  ==================================================
+
+M8 and M9 carry the bumps' current across the die, so they are as wide as
+the 2 um width limit allows with a margin. At a 7 um pitch at least two M9
+straps of each net lie under every pad, and the sign-off IR analysis is fed
+at three points on each of them. A first grid with 1.6 um straps at a 20 um
+pitch, fed at one strap under each bump, dropped 6.4% on VDD and 8.6% on VSS
+at the north edge and over the SRAM columns (sign-off run on the layout of
+commit b12195d).
+
+A via stack from a 0.12 um M5 strap to a 1.8 um M8 strap would leave M6 and
+M7 landing pads as tall as the M8 strap, above the 0.64 um width limit of M6,
+so these stacks are cut to five rows of vias. Each M8 to M9 crossing takes a
+4 x 4 array. The SRAM macros appear in the GDS without layout, as the kit
+ships none.
+
 11 Budgets
 ==========
 

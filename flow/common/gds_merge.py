@@ -23,9 +23,9 @@ arguments = parser.parse_args()
 # ----------------------------------------------------------------------------
 # DEF with the platform's layer map
 # ----------------------------------------------------------------------------
-# Cells are read as ghosts, so that their layout comes only from the cell
-# GDS and they stay instances. LEF files beside the DEF are not picked up,
-# since the build folder holds the tile's own abstract.
+# Cells come in with their LEF geometry, which the cell GDS read below
+# completes or, with --overwrite, replaces. LEF files beside the DEF are not
+# picked up, since the build folder holds the tile's own abstract.
 technology = db.Technology()
 technology.load(arguments.tech)
 options = technology.load_layout_options
@@ -57,11 +57,15 @@ for cell_index in list(layout.each_top_cell()):
         layout.delete_cell_rec(cell_index)
 
 # Macros that ship without layout stay as empty cells, so that their
-# instances keep their names and places.
+# instances keep their names and places. The DEF reader gives them their
+# LEF pins and obstructions, which are no layout: left in, the SRAMs' signal
+# pins stand 24 nm from their own supply pins on M4 and break the spacing
+# rule at every pin.
 for index in top.each_child_cell():
     cell = layout.cell(index)
-    if cell.is_ghost_cell() and cell.name in arguments.empty:
+    if cell.name in arguments.empty:
         cell.ghost_cell = False
+        cell.clear()
 
 missing = sorted(layout.cell(index).name for index in top.each_child_cell()
                  if layout.cell(index).name not in arguments.empty

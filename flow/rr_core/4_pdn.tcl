@@ -35,8 +35,9 @@ foreach strap [list $strap_m5 $strap_m8 $strap_m9] {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows $stack_rows
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8 \
+  -max_rows $crossing_cuts -max_columns $crossing_cuts
 
 # ----------------------------------------------------------------------------
 # SRAM grid
@@ -47,7 +48,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $kernel_mas
 lassign $sram_strap_m5 layer width spacing pitch offset
 add_pdn_stripe -grid sram -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows $stack_rows
 
 # ----------------------------------------------------------------------------
 # Tile grid

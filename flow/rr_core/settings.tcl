@@ -84,10 +84,19 @@ set rail_width          0.018
 
 #                       layer  width  spacing  pitch  offset
 set strap_m5            {M5    0.12   0.072    5.4    0.300}
-set strap_m8            {M8    1.6    1.0      20.0   4.0}
-set strap_m9            {M9    1.6    1.0      20.0   4.0}
-set sram_strap_m5       {M5    0.12   0.072    2.16   0.300}
+set strap_m8            {M8    1.8    2.2      8.0    2.0}
+set strap_m9            {M9    1.8    1.7      7.0    2.0}
+set sram_strap_m5       {M5    0.312  0.768    2.16   0.300}
 set tile_strap_m7       {M7    0.544  0.256    5.4    1.0}
+
+# M8 and M9 spread the bumps' current over the die, at 1.8 um under the 2 um
+# width limit. At a 7 um pitch at least two M9 straps of each net lie under
+# every 16 um bump pad. A stack from a 0.12 um M5 strap straight up to M8
+# would leave M6 and M7 landing pads as tall as the M8 strap, above the
+# 0.64 um width limit of M6, so those stacks are cut to a few via rows. The
+# M8 to M9 crossings take a 4 x 4 array each, which is ample at this density.
+set stack_rows          5
+set crossing_cuts       4
 
 # Cut pitches that keep the grid's via arrays within the V6 and V8 spacing
 # rules, which pdngen's default arrays break on ASAP7.
