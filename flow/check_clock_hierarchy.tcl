@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/hierarchy.tcl
+source flow/check_annotation.tcl
 source flow/common/clock_balance.tcl
 
 set ::clock_tree_built 1
@@ -19,11 +20,7 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
   set skew_limit $::env(CLOCK_SKEW_LIMIT)
 }
 
-set unannotated [unannotated_drivers]
-if {$unannotated} {
-  puts "FAIL  $corner: $unannotated drivers without parasitics"
-  exit 1
-}
+check_annotation $check_dir/annotation_clock_$corner.rpt [format %-6s $corner]
 
 # ----------------------------------------------------------------------------
 # Arrival at every flop

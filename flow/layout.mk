@@ -72,15 +72,31 @@ $(TILE_ABSTRACT)/rr_tile.lef $(TILE_ABSTRACT)/rr_tile.v $(TILE_ABSTRACT)/rr_tile
 # rr_tile clock check and picture
 # ----------------------------------------------------------------------------
 CLOCK_CHECK_CORNERS = slow fast
+TILE_CHECKS         = $(TILE_LAYOUT)/reports
 
-$(TILE_LAYOUT)/reports/clock_check.txt: $(TILE_LAYOUT)/final.def flow/rr_tile/check_clock.tcl \
-  $(foreach corner,$(CLOCK_CHECK_CORNERS),$(TILE_ABSTRACT)/rr_tile_$(corner).spef)
+# With CHECK_ONLY set, the checks read the layouts as they stand and never
+# ask make to rebuild them. A missing input then fails the check.
+check_inputs = $(if $(CHECK_ONLY),,$(1))
+
+# One session of a check, appended to the target's record. A session that
+# ends in error without a verdict of its own gets a FAIL line, and every
+# session runs before the target fails.
+define check_session
+$(1) > $@.session 2>&1; status=$$?; cat $@.session >> $@.tmp; \
+	if [ $$status -ne 0 ]; then failed=1; grep -q "^FAIL" $@.session \
+	  || echo "FAIL  $(2): ended with status $$status and no verdict" >> $@.tmp; fi
+endef
+
+$(TILE_CHECKS)/clock_check.txt: $(call check_inputs,$(TILE_LAYOUT)/final.def \
+  $(foreach corner,$(CLOCK_CHECK_CORNERS),$(TILE_ABSTRACT)/rr_tile_$(corner).spef)) \
+  flow/rr_tile/check_clock.tcl flow/check_annotation.tcl constraints/rr_tile.sdc
+	@mkdir -p $(@D)
 	@rm -f $@.tmp
-	for corner in $(CLOCK_CHECK_CORNERS); do \
-	  CLOCK_CORNER=$$corner $(VIEW_RUN) flow/rr_tile/check_clock.tcl >> $@.tmp 2>&1 \
-	    || { cat $@.tmp; exit 1; }; \
-	done
-	grep -E "^(PASS|FAIL) " $@.tmp
+	failed=0; for corner in $(CLOCK_CHECK_CORNERS); do \
+	  $(call check_session,CLOCK_CORNER=$$corner CLOCK_DEF=$(TILE_LAYOUT)/final.def \
+	    CLOCK_SPEF=$(TILE_ABSTRACT)/rr_tile_$$corner.spef CLOCK_REPORT_DIR=$(TILE_CHECKS) \
+	    $(VIEW_RUN) flow/rr_tile/check_clock.tcl,$$corner); \
+	done; rm -f $@.session; grep -E "^(PASS|FAIL) " $@.tmp; test $$failed = 0
 	mv $@.tmp $@
 
 doc/images/rr_tile_routed.png: $(TILE_LAYOUT)/final.def flow/common/routed_picture.tcl
@@ -93,7 +109,7 @@ tile-route:       $(TILE_LAYOUT)/9_route.odb
 tile-final:       $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.gds $(TILE_VIEWS)
 tile-gds:         $(TILE_LAYOUT)/final.gds
 tile-abstract:    $(TILE_VIEWS)
-tile-clock-check: $(TILE_LAYOUT)/reports/clock_check.txt
+tile-clock-check: $(TILE_CHECKS)/clock_check.txt
 tile-picture:     doc/images/rr_tile_routed.png
 
 # ----------------------------------------------------------------------------
@@ -120,6 +136,24 @@ $(CORE_LAYOUT)/%.odb: flow/rr_core/%.tcl $(CORE_SCRIPTS)
 
 # The chain report is written by the stitch stage.
 $(CORE_LAYOUT)/reports/scan_chains.txt: $(CORE_LAYOUT)/7_scan_stitch.odb
+
+# ----------------------------------------------------------------------------
+# rr_core bump feed points
+# ----------------------------------------------------------------------------
+# The sign-off configuration feeds the IR analysis at the bump pads, over the
+# M9 straps of the grid. The file is committed; bump-sources-check fails when
+# the grid has moved since it was written.
+BUMP_SOURCES = signoff/rr_core.bumps.toml
+
+.PHONY: bump-sources bump-sources-check
+bump-sources: $(CORE_LAYOUT)/4_pdn.odb flow/rr_core/bump_sources.py
+	$(PYTHON_EXE) flow/rr_core/bump_sources.py $(CORE_LAYOUT)/4_pdn.def > $(BUMP_SOURCES).tmp
+	mv $(BUMP_SOURCES).tmp $(BUMP_SOURCES)
+
+bump-sources-check: $(CORE_LAYOUT)/4_pdn.odb flow/rr_core/bump_sources.py
+	$(PYTHON_EXE) flow/rr_core/bump_sources.py $(CORE_LAYOUT)/4_pdn.def | cmp - $(BUMP_SOURCES) \
+	  || { echo "FAIL $(BUMP_SOURCES) does not match the grid in $(CORE_LAYOUT)/4_pdn.def"; exit 1; }
+	@echo "PASS $(BUMP_SOURCES) matches the grid"
 
 # ----------------------------------------------------------------------------
 # rr_core final database, GDS and hand-off views
@@ -162,43 +196,143 @@ $(CORE_VIEWS_DIR)/rr_core.lef $(CORE_VIEWS_DIR)/rr_core.v $(CORE_VIEWS_DIR)/rr_c
 # ----------------------------------------------------------------------------
 # Both read the top's final netlist and SPEF and every tile instance's
 # netlist and SPEF, at SS and FF.
-HIERARCHY_INPUTS = $(CORE_LAYOUT)/final.v $(CORE_LAYOUT)/final.spef \
+HIERARCHY_INPUTS = $(CORE_LAYOUT)/final.v $(CORE_SPEF) \
                    $(TILE_LAYOUT)/final.v $(TILE_ABSTRACT)/rr_tile_slow.spef $(TILE_ABSTRACT)/rr_tile_fast.spef
-CORE_CHECKS = build/rr_core/checks
+LEVEL_DEFS       = $(TILE_LAYOUT)/final.def $(CORE_LAYOUT)/final.def
+CORE_CHECKS      = build/rr_core/checks
 
 # The make include of the tools may name a faster timer for the flat runs.
 HIERARCHY_RUN ?= $(VIEW_RUN)
+CORE_SPEF     ?= $(CORE_LAYOUT)/final.spef
+HIERARCHY_ENV  = CHECK_TOP_LAYOUT=$(CORE_LAYOUT) CHECK_TILE_LAYOUT=$(TILE_LAYOUT) CHECK_TOP_SPEF=$(CORE_SPEF) \
+                 CHECK_DIR=$(CORE_CHECKS)
+HIERARCHY_TCL  = flow/common/hierarchy.tcl flow/check_annotation.tcl $(CORE_CHECKS)/parasitics.txt
 
-$(CORE_CHECKS)/hierarchy_timing.txt: $(HIERARCHY_INPUTS) flow/check_hierarchy_timing.tcl flow/common/hierarchy.tcl
+# The timer counts a net that crosses a tile pin as annotated when either
+# side of it is, so each SPEF is first held to its own DEF.
+$(CORE_CHECKS)/parasitics.txt: $(call check_inputs,$(HIERARCHY_INPUTS) $(LEVEL_DEFS)) \
+  flow/check_spef_coverage.py flow/check_def.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/check_spef_coverage.py --level rr_tile --def $(TILE_LAYOUT)/final.def \
+	  $(foreach corner,$(CLOCK_CHECK_CORNERS),--spef $(TILE_ABSTRACT)/rr_tile_$(corner).spef) > $@.tmp 2>&1; \
+	status=$$?; $(PYTHON_EXE) flow/check_spef_coverage.py --level rr_core --def $(CORE_LAYOUT)/final.def \
+	  --spef $(CORE_SPEF) >> $@.tmp 2>&1 || status=1; cat $@.tmp; test $$status = 0
+	@mv $@.tmp $@
+
+$(CORE_CHECKS)/hierarchy_timing.txt: $(call check_inputs,$(HIERARCHY_INPUTS)) flow/check_hierarchy_timing.tcl \
+  $(HIERARCHY_TCL) constraints/rr_core.sdc
 	@mkdir -p $(@D)
 	@rm -f $@.tmp
-	for corner in $(CLOCK_CHECK_CORNERS); do for mode in func shift; do \
-	  CHECK_CORNER=$$corner CHECK_MODE=$$mode $(HIERARCHY_RUN) flow/check_hierarchy_timing.tcl >> $@.tmp 2>&1 \
-	    || { grep -E "^(PASS|FAIL) " $@.tmp; exit 1; }; \
-	done; done
-	grep -E "^(PASS|FAIL) " $@.tmp
+	failed=0; for corner in $(CLOCK_CHECK_CORNERS); do for mode in func shift; do \
+	  $(call check_session,CHECK_CORNER=$$corner CHECK_MODE=$$mode $(HIERARCHY_ENV) \
+	    $(HIERARCHY_RUN) flow/check_hierarchy_timing.tcl,$$mode $$corner); \
+	done; done; rm -f $@.session; grep -E "^(PASS|FAIL) " $@.tmp; test $$failed = 0
 	mv $@.tmp $@
 
-$(CORE_CHECKS)/clock_hierarchy.txt: $(HIERARCHY_INPUTS) flow/check_clock_hierarchy.tcl flow/common/hierarchy.tcl
+$(CORE_CHECKS)/clock_hierarchy.txt: $(call check_inputs,$(HIERARCHY_INPUTS)) flow/check_clock_hierarchy.tcl \
+  $(HIERARCHY_TCL) flow/common/clock_balance.tcl constraints/rr_core.sdc
 	@mkdir -p $(@D)
 	@rm -f $@.tmp
-	for corner in $(CLOCK_CHECK_CORNERS); do \
-	  CHECK_CORNER=$$corner $(HIERARCHY_RUN) flow/check_clock_hierarchy.tcl >> $@.tmp 2>&1 \
-	    || { grep -E "^(PASS|FAIL) " $@.tmp; exit 1; }; \
-	done
-	grep -E "^(PASS|FAIL) " $@.tmp
+	failed=0; for corner in $(CLOCK_CHECK_CORNERS); do \
+	  $(call check_session,CHECK_CORNER=$$corner $(HIERARCHY_ENV) \
+	    $(HIERARCHY_RUN) flow/check_clock_hierarchy.tcl,$$corner); \
+	done; rm -f $@.session; grep -E "^(PASS|FAIL) " $@.tmp; test $$failed = 0
 	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Register file in every tile instance
+# ----------------------------------------------------------------------------
+$(CORE_CHECKS)/regfile.txt: $(call check_inputs,$(HIERARCHY_INPUTS)) flow/check_regfile.tcl \
+  $(HIERARCHY_TCL) constraints/rr_core.sdc
+	@mkdir -p $(@D)
+	@rm -f $@.tmp
+	failed=0; for corner in $(CLOCK_CHECK_CORNERS); do \
+	  $(call check_session,CHECK_CORNER=$$corner CHECK_LANES=$(LANES) $(HIERARCHY_ENV) \
+	    $(HIERARCHY_RUN) flow/check_regfile.tcl,$$corner); \
+	done; rm -f $@.session; grep -E "^(PASS|FAIL) " $@.tmp; test $$failed = 0
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Utilization, tile channels, SLVT share and IR drop over the levels
+# ----------------------------------------------------------------------------
+CHECK_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef \
+             $(TILE_ABSTRACT)/rr_tile.lef
+
+TILE_SIGNOFF_REPORT ?= build/signoff/rr_tile/report.json
+CORE_SIGNOFF_REPORT ?= build/signoff/rr_core/report.json
+CHANNEL_LIMIT_UM    ?= 10
+SLVT_LIMIT_PCT      ?= 28
+IR_LIMIT_PCT        ?= 3
+
+define python_check
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(1) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	@cat $@.tmp
+	@mv $@.tmp $@
+endef
+
+$(CORE_CHECKS)/utilization.txt: $(call check_inputs,$(LEVEL_DEFS) $(TILE_ABSTRACT)/rr_tile.lef) \
+  flow/check_utilization.py flow/check_def.py doc/plan.rst
+	$(call python_check,flow/check_utilization.py --tile-def $(TILE_LAYOUT)/final.def \
+	  --core-def $(CORE_LAYOUT)/final.def $(addprefix --lef ,$(CHECK_LEFS)) --plan doc/plan.rst)
+
+$(CORE_CHECKS)/channels.txt: $(call check_inputs,$(CORE_LAYOUT)/final.def $(TILE_ABSTRACT)/rr_tile.lef) \
+  flow/check_channels.py flow/check_def.py
+	$(call python_check,flow/check_channels.py --def $(CORE_LAYOUT)/final.def \
+	  --lef $(TILE_ABSTRACT)/rr_tile.lef --limit $(CHANNEL_LIMIT_UM))
+
+$(CORE_CHECKS)/slvt.txt: $(call check_inputs,$(LEVEL_DEFS) $(TILE_ABSTRACT)/rr_tile.lef) \
+  flow/check_slvt.py flow/check_def.py
+	$(call python_check,flow/check_slvt.py --tile-def $(TILE_LAYOUT)/final.def \
+	  --core-def $(CORE_LAYOUT)/final.def $(addprefix --lef ,$(CHECK_LEFS)) --limit $(SLVT_LIMIT_PCT))
+
+# Each report must have been made from the layout that is checked.
+$(CORE_CHECKS)/ir_sum.txt: $(call check_inputs,$(LEVEL_DEFS)) flow/check_ir_sum.py flow/check_def.py
+	$(call python_check,flow/check_ir_sum.py --tile-report $(TILE_SIGNOFF_REPORT) \
+	  --core-report $(CORE_SIGNOFF_REPORT) --tile-def $(TILE_LAYOUT)/final.def \
+	  --core-def $(CORE_LAYOUT)/final.def --limit $(IR_LIMIT_PCT))
+
+# ----------------------------------------------------------------------------
+# All own checks of the core, with a summary
+# ----------------------------------------------------------------------------
+# Every check runs again, and a failed one does not stop the others.
+CORE_OWN_CHECKS = parasitics hierarchy_timing clock_hierarchy tile_clock regfile utilization channels slvt ir_sum
+
+$(CORE_CHECKS)/tile_clock.txt: $(TILE_CHECKS)/clock_check.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+core-own-checks:
+	@mkdir -p $(CORE_CHECKS)
+	@rm -f $(CORE_CHECKS)/summary.txt.tmp $(TILE_CHECKS)/clock_check.txt
+	@failed=0; \
+	for check in $(CORE_OWN_CHECKS); do \
+	  rm -f $(CORE_CHECKS)/$$check.txt; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(CORE_CHECKS)/$$check.txt > $(CORE_CHECKS)/$$check.log 2>&1; then \
+	    result=PASS; else result=FAIL; failed=1; fi; \
+	  lines=$$(grep -hE "^(PASS|FAIL) " $(CORE_CHECKS)/$$check.log); \
+	  first=$$(echo "$$lines" | grep -m1 "^FAIL" || true); \
+	  printf "%-5s %-17s %3d PASS %3d FAIL %4d s  %s\n" $$result $$check \
+	    $$(echo "$$lines" | grep -c "^PASS") $$(echo "$$lines" | grep -c "^FAIL") \
+	    $$(( $$(date +%s) - start )) "$$first" >> $(CORE_CHECKS)/summary.txt.tmp; \
+	done; \
+	mv $(CORE_CHECKS)/summary.txt.tmp $(CORE_CHECKS)/summary.txt; \
+	cat $(CORE_CHECKS)/summary.txt; \
+	exit $$failed
 
 doc/images/rr_core_routed.png: $(CORE_LAYOUT)/final.def flow/common/routed_picture.tcl
 	@mkdir -p $(@D)
 	LAYOUT_LEVEL=rr_core $(VIEW_RUN) flow/common/routed_picture.tcl
 
-.PHONY: core-route core-final core-gds core-views core-checks core-picture
+.PHONY: core-route core-final core-gds core-views core-checks core-own-checks core-picture
 core-route:   $(CORE_LAYOUT)/9_route.odb
 core-final:   $(CORE_LAYOUT)/final.odb $(CORE_LAYOUT)/final.gds $(CORE_VIEWS)
 core-gds:     $(CORE_LAYOUT)/final.gds
 core-views:   $(CORE_VIEWS)
-core-checks:  $(CORE_CHECKS)/hierarchy_timing.txt $(CORE_CHECKS)/clock_hierarchy.txt
+core-checks:  $(CORE_CHECKS)/hierarchy_timing.txt $(CORE_CHECKS)/clock_hierarchy.txt $(CORE_CHECKS)/regfile.txt
 core-picture: doc/images/rr_core_routed.png
 
 # ----------------------------------------------------------------------------

@@ -5,20 +5,28 @@
 # The tile enters by its routed netlist, not by its abstract, so that its
 # registers are timed as they stand. Neither the tile's LEF nor its Liberty
 # view is read.
-set platform   $::env(FLOW_HOME)/platforms/asap7
-set corner     $::env(CHECK_CORNER)
-set top_def    build/rr_core/layout/final.def
-set top_netlist build/rr_core/layout/final.v
-set top_spef   build/rr_core/layout/final.spef
-set tile_netlist build/rr_tile/layout/final.v
-set tile_spef  build/rr_tile/layout/abstract/rr_tile_$corner.spef
-set sdc_file   constraints/rr_core.sdc
+set platform     $::env(FLOW_HOME)/platforms/asap7
+set corner       $::env(CHECK_CORNER)
+set top_layout   build/rr_core/layout
+set tile_layout  build/rr_tile/layout
+set check_dir    build/rr_core/checks
+foreach {name variable} {CHECK_TOP_LAYOUT top_layout CHECK_TILE_LAYOUT tile_layout CHECK_DIR check_dir} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+set top_netlist  $top_layout/final.v
+set top_spef     $top_layout/final.spef
+set tile_netlist $tile_layout/final.v
+set tile_spef    $tile_layout/abstract/rr_tile_$corner.spef
+set sdc_file     constraints/rr_core.sdc
 foreach {name variable} {CHECK_TOP_NETLIST top_netlist CHECK_TOP_SPEF top_spef
                          CHECK_TILE_NETLIST tile_netlist CHECK_TILE_SPEF tile_spef} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
 }
+file mkdir $check_dir
 foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef] {
   if {![file readable $file]} {
     puts "FAIL  $corner: missing $file"
@@ -71,29 +79,4 @@ if {[llength $tiles] != 12} {
 }
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $tile_spef
-}
-
-# Every driver must have its wire. A line of the report that cannot be read
-# fails the check rather than count as clean.
-proc unannotated_drivers {} {
-  set report_file build/rr_core/checks/annotation_$::corner.rpt
-  report_parasitic_annotation > $report_file
-  set channel [open $report_file]
-  set text [read $channel]
-  close $channel
-  set total 0
-  set found 0
-  foreach line [split $text \n] {
-    if {[regexp {^\s*$} $line]} continue
-    if {[regexp -nocase {(\d+)\s+.*(unannotated|without|no parasitics|in part|partial)} $line -> count] ||
-        [regexp -nocase {(unannotated|without|no parasitics|in part|partial)\D*(\d+)} $line -> - count]} {
-      incr total $count
-      incr found
-    }
-  }
-  if {!$found} {
-    puts "FAIL  annotation report not understood:\n$text"
-    exit 1
-  }
-  return $total
 }

@@ -4,14 +4,23 @@
 
 source flow/rr_tile/settings.tcl
 
-set corner   $::env(CLOCK_CORNER)
-set def_file $layout_dir/final.def
-set spef     $abstract_dir/${design}_$corner.spef
-foreach name {CLOCK_DEF CLOCK_SPEF} variable {def_file spef} {
+set corner     $::env(CLOCK_CORNER)
+set def_file   $layout_dir/final.def
+set spef       $abstract_dir/${design}_$corner.spef
+set report_dir $layout_dir/reports
+foreach name {CLOCK_DEF CLOCK_SPEF CLOCK_REPORT_DIR} variable {def_file spef report_dir} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
 }
+
+foreach file [list $def_file $spef] {
+  if {![file readable $file]} {
+    puts "FAIL  $corner: missing $file"
+    exit 1
+  }
+}
+file mkdir $report_dir
 
 # Budgets of the tile, plan section 11
 set insertion_limit 280.0
@@ -49,6 +58,9 @@ read_spef $spef
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc $sdc_file
+
+source flow/check_annotation.tcl
+check_annotation $report_dir/clock_annotation_$corner.rpt [format %-6s $corner]
 
 # ----------------------------------------------------------------------------
 # Arrival at every flop
