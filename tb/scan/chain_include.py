@@ -8,55 +8,97 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("report")
-parser.add_argument("--params", required=True, help="chain lengths and parities")
+parser.add_argument("--params", required=True, help="chain lengths, parities and clocks")
 parser.add_argument("--taps", required=True, help="QN of every chain position by name")
 parser.add_argument("--instance", default="dut")
+parser.add_argument("--tile-report", help="chains of the tile, brought to the top's ports")
+parser.add_argument("--tiles", type=int, default=12)
+parser.add_argument("--tile-instance", default="u_tile_{}")
 arguments = parser.parse_args()
 
-# ----------------------------------------------------------------------------
-# Report
-# ----------------------------------------------------------------------------
-chains = {}
-members = {}
-with open(arguments.report) as report:
-    for line in report:
-        fields = line.split()
-        if len(fields) == 5 and fields[0].isdigit() and fields[4] in ("inverting", "non-inverting"):
-            chains[int(fields[0])] = (int(fields[3]), fields[4] == "inverting")
-        elif len(fields) == 5 and fields[0].isdigit() and fields[1].isdigit():
-            members.setdefault(int(fields[0]), []).append((int(fields[1]), fields[4]))
-        elif fields and fields[0].isdigit():
-            sys.exit(f"chain_include: unread line: {line.rstrip()}")
+CLOCKS = {"core_clk": 0, "hclk": 1}
 
-if not chains or sorted(chains) != list(range(len(chains))):
-    sys.exit(f"chain_include: chains {sorted(chains)} in {arguments.report}")
-for chain, (length, _) in chains.items():
-    order = [position for position, _ in members.get(chain, [])]
-    if order != list(range(1, length + 1)):
-        sys.exit(f"chain_include: chain {chain} lists {len(order)} positions for length {length}")
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# The tile's report has no clock column, because every tile chain is on
+# core_clk.
+def read_report(path):
+    chains = {}
+    members = {}
+    with open(path) as report:
+        for line in report:
+            fields = line.split()
+            if len(fields) in (5, 6) and fields[0].isdigit() and fields[-1] in ("inverting", "non-inverting"):
+                chain = int(fields[0])
+                clock = fields[1] if len(fields) == 6 else "core_clk"
+                if clock not in CLOCKS:
+                    sys.exit(f"chain_include: chain {chain} on unknown clock {clock}")
+                if fields[-4:-2] != [f"scan_in[{chain}]", f"scan_out[{chain}]"]:
+                    sys.exit(f"chain_include: chain {chain} runs {fields[-4]} to {fields[-3]}")
+                chains[chain] = (int(fields[-2]), fields[-1] == "inverting", CLOCKS[clock])
+            elif len(fields) == 5 and fields[0].isdigit() and fields[1].isdigit():
+                members.setdefault(int(fields[0]), []).append((int(fields[1]), fields[4]))
+            elif fields and fields[0].isdigit():
+                sys.exit(f"chain_include: unread line in {path}: {line.rstrip()}")
+    if not chains:
+        sys.exit(f"chain_include: no chains in {path}")
+    for chain, (length, _, _) in chains.items():
+        order = [position for position, _ in members.get(chain, [])]
+        if order != list(range(1, length + 1)):
+            sys.exit(f"chain_include: chain {chain} lists {len(order)} positions for length {length}")
+    if set(members) - set(chains):
+        sys.exit(f"chain_include: members of unlisted chains {sorted(set(members) - set(chains))}")
+    return chains, members
+
+chains, members = read_report(arguments.report)
+prefix = {chain: "" for chain in chains}
+
+# Tile chain h of tile t is on the top's port 2t + h.
+if arguments.tile_report:
+    tile_chains, tile_members = read_report(arguments.tile_report)
+    if sorted(tile_chains) != list(range(len(tile_chains))):
+        sys.exit(f"chain_include: tile chains {sorted(tile_chains)} in {arguments.tile_report}")
+    for tile in range(arguments.tiles):
+        for chain in tile_chains:
+            port = len(tile_chains) * tile + chain
+            if port in chains:
+                sys.exit(f"chain_include: port {port} has a top chain and a tile chain")
+            chains[port] = tile_chains[chain]
+            members[port] = tile_members[chain]
+            prefix[port] = arguments.tile_instance.format(tile) + "."
+
+if sorted(chains) != list(range(len(chains))):
+    sys.exit(f"chain_include: chains {sorted(chains)} do not run from 0")
 
 # ----------------------------------------------------------------------------
 # Includes
 # ----------------------------------------------------------------------------
-# The report keeps the database's escapes, which a Verilog escaped name
+# The reports may keep the database's escapes, which a Verilog escaped name
 # does not use.
 def verilog_name(name):
     return "\\" + re.sub(r"\\(.)", r"\1", name) + " "
 
+sources = arguments.report
+if arguments.tile_report:
+    sources += f" and {arguments.tile_report}"
+
 count = len(chains)
-longest = max(length for length, _ in chains.values())
+longest = max(length for length, _, _ in chains.values())
 with open(arguments.params, "w") as params:
-    params.write(f"// Generated by tb/scan/chain_include.py from {arguments.report}\n")
+    params.write(f"// Generated by tb/scan/chain_include.py from {sources}\n")
     params.write(f"localparam int CHAINS  = {count};\n")
     params.write(f"localparam int LONGEST = {longest};\n")
     lengths = ", ".join(str(chains[chain][0]) for chain in range(count))
     parities = ", ".join("1'b1" if chains[chain][1] else "1'b0" for chain in range(count))
+    clocks = ", ".join("1'b1" if chains[chain][2] else "1'b0" for chain in range(count))
     params.write(f"localparam int LENGTH [CHAINS] = '{{{lengths}}};\n")
     params.write(f"localparam bit INVERTING [CHAINS] = '{{{parities}}};\n")
+    params.write(f"localparam bit ON_HCLK [CHAINS] = '{{{clocks}}};\n")
 
 with open(arguments.taps, "w") as taps:
-    taps.write(f"// Generated by tb/scan/chain_include.py from {arguments.report}\n")
+    taps.write(f"// Generated by tb/scan/chain_include.py from {sources}\n")
     for chain in range(count):
         for position, name in members[chain]:
             taps.write(f"assign chain_qn[{chain}][{position - 1}] = "
-                       f"{arguments.instance}.{verilog_name(name)}.QN;\n")
+                       f"{arguments.instance}.{prefix[chain]}{verilog_name(name)}.QN;\n")
