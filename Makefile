@@ -133,6 +133,7 @@ ci-flow:
 	$(MAKE) tile-final
 	$(MAKE) synth-core equivalence-core
 	$(MAKE) core-final bump-sources-check
+	$(MAKE) tile-scan core-scan
 	$(MAKE) ci-floorplan
 	$(MAKE) ci-early
 	python3 flow/check_gate.py rr_tile rr_core
@@ -148,6 +149,7 @@ ci-early:
 
 # Whole sign-off of both levels, tile first
 signoff:
-	$(MAKE) tile-final core-final core-checks tile-clock-check tile-scan reset-check
+	$(MAKE) tile-final core-final tile-scan core-scan reset-check
 	signoff run signoff/rr_tile.toml --out build/signoff/rr_tile
 	signoff run signoff/rr_core.toml --out build/signoff/rr_core
+	$(MAKE) core-own-checks

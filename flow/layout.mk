@@ -128,7 +128,7 @@ $(CORE_LAYOUT)/6_place.odb:     $(CORE_LAYOUT)/5_scan_swap.odb
 $(CORE_LAYOUT)/7_scan_stitch.odb: $(CORE_LAYOUT)/6_place.odb flow/common/scan.tcl flow/common/clock_balance.tcl
 $(CORE_LAYOUT)/8_cts.odb:       $(CORE_LAYOUT)/7_scan_stitch.odb flow/common/clock_balance.tcl
 $(CORE_LAYOUT)/9_route.odb:     $(CORE_LAYOUT)/8_cts.odb flow/common/clock_balance.tcl
-$(CORE_LAYOUT)/10_eco.odb:      $(CORE_LAYOUT)/9_route.odb
+$(CORE_LAYOUT)/10_eco.odb:      $(CORE_LAYOUT)/9_route.odb flow/common/clock_balance.tcl flow/common/eco.tcl
 
 $(CORE_LAYOUT)/%.odb: flow/rr_core/%.tcl $(CORE_SCRIPTS)
 	@mkdir -p $(@D)

@@ -239,3 +239,148 @@ proc balance_sinks {sinks estimate aim rounds delay_cells} {
     if {![llength $trials]} break
   }
 }
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival of the registers, and a
+# port register clocked far from that mean gives the difference away to the
+# wire outside. The registers on paths from or to the named ports are raised
+# to the mean by delay buffers of their own, as balance_sinks does. On a
+# routed database the estimate is "extracted": the SPEF read before stands,
+# and the new buffers' short nets go unannotated until the next extraction.
+proc register_clock_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && name == GCLK"]]} continue
+    set total [expr {$total + [clock_arrival $pin]}]
+    incr count
+  }
+  if {!$count} {
+    error "clock: no register on $clock"
+  }
+  expr {$total / $count}
+}
+
+proc port_registers_early {clock ports tolerance} {
+  set mean [register_clock_mean $clock]
+  set early 0
+  foreach pin [port_register_pins $clock $ports] {
+    if {[clock_arrival $pin] < $mean - $tolerance} {
+      incr early
+    }
+  }
+  return $early
+}
+
+proc port_register_pins {clock ports} {
+  set clocked {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+  }
+  set found {}
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+      set side endpoint
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+      set side startpoint
+    }
+    foreach path $paths {
+      set pin [get_property $path $side]
+      if {[get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro]} continue
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+      if {[llength $clock_pin] && [dict exists $clocked [get_full_name $clock_pin]]} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  dict values $found
+}
+
+proc balance_port_registers {clock ports estimate tolerance rounds delay_cells} {
+  set pins [port_register_pins $clock $ports]
+  set tries {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$estimate ne "extracted"} {
+      estimate_parasitics $estimate
+    }
+    set mean [register_clock_mean $clock]
+    set by_net {}
+    set low 1e9
+    set high -1e9
+    foreach pin $pins {
+      set arrival [clock_arrival $pin]
+      set low  [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+      if {$arrival < $mean - $tolerance} {
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    puts [format "ports %d: %d registers from %.1f to %.1f ps, mean %.1f ps, %d nets early" \
+      $round [llength $pins] $low $high $mean [dict size $by_net]]
+    if {![dict size $by_net]} break
+    set trials {}
+    dict for {net early} $by_net {
+      set try [expr {[dict exists $tries $net] ? [dict get $tries $net] : 0}]
+      if {$try >= [llength $delay_cells]} continue
+      set x 0.0
+      set y 0.0
+      foreach pin $early {
+        lassign [iterm_centre [sta::sta_to_db_pin $pin]] px py
+        set x [expr {$x + $px / [llength $early]}]
+        set y [expr {$y + $py / [llength $early]}]
+      }
+      set held {}
+      foreach pin $early {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst isDoNotTouch]} {
+          lappend held $inst
+          $inst setDoNotTouch 0
+        }
+      }
+      set buffer [insert_buffer -buffer_cell [lindex $delay_cells $try] -load_pins $early \
+        -location [list $x $y] -buffer_name port_clock_delay -net_name port_clock_delay]
+      foreach inst $held {
+        $inst setDoNotTouch 1
+      }
+      lappend trials [list $net [sta::sta_to_db_inst $buffer] $early]
+    }
+    if {$estimate ne "extracted"} {
+      estimate_parasitics $estimate
+    }
+    set kept 0
+    foreach trial $trials {
+      lassign $trial net buffer early
+      set worst -1e9
+      foreach pin $early {
+        set worst [expr {max($worst, [clock_arrival $pin])}]
+      }
+      if {$worst <= $mean + $tolerance} {
+        incr kept
+        continue
+      }
+      set upstream [[$buffer findITerm A] getNet]
+      set downstream [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      foreach iterm [$downstream getITerms] {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $upstream
+        $inst setDoNotTouch $held
+      }
+      odb::dbNet_destroy $downstream
+      dict incr tries $net
+    }
+    puts "ports $round: $kept of [llength $trials] delay buffers kept"
+    if {![llength $trials]} break
+  }
+}

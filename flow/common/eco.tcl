@@ -22,6 +22,40 @@ proc eco_faults {mode} {
   return $faults
 }
 
+# Hold buffers, from this round's repair or earlier ones, can sit on paths
+# that miss setup. Each one on such a path is taken out when its endpoints
+# keep the hold margin at the fast corner without its delay. The cells on its nets are
+# named in the returned list, so that their wires are routed again.
+proc trim_hold_buffers {margin} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    sta::with_output_to_variable text [list report_checks -path_delay max -corner slow -to $endpoint]
+    foreach {all name} [regexp -all -inline {\s(hold\d+)/Y} $text] {
+      dict set candidates $name 1
+    }
+  }
+  set block [ord::get_db_block]
+  set neighbours {}
+  set removed 0
+  foreach name [dict keys $candidates] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set output [get_pins $name/Y]
+    set input  [get_pins $name/A]
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set hold  [get_property $output slack_min]
+    if {$hold - max($delay, 0.0) < $margin} continue
+    foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
+      lappend neighbours [[$iterm getInst] getName]
+    }
+    remove_buffers $name
+    incr removed
+  }
+  puts "eco: $removed of [dict size $candidates] hold buffers on setup misses taken out"
+  lsort -unique [lsearch -all -inline -not -exact $neighbours {}]
+}
+
 # Only cells that the repair adds, resizes or moves lose their wires; the
 # rest of the routing stays as it is and the router fills in the gaps.
 proc eco_patch {faults report} {
@@ -33,8 +67,14 @@ proc eco_patch {faults report} {
 
   remove_fillers
   global_route -start_incremental
+  set rewire {}
   dict for {mode found} $faults {
     read_constraints $mode
+    if {"ports" in $found} {
+      balance_port_registers core_clk $::core_clock_ports extracted $::port_register_tolerance \
+        $::port_register_rounds $::clock_delay_cells
+      read_constraints $mode
+    }
     if {"setup" in $found} {
       repair_timing -setup -setup_margin $::setup_margin
     }
@@ -42,12 +82,16 @@ proc eco_patch {faults report} {
       repair_timing -hold -hold_margin $::hold_margin
     }
   }
+  if {[dict exists $faults func] && "setup" in [dict get $faults func]} {
+    read_constraints func
+    set rewire [trim_hold_buffers $::hold_margin]
+  }
   detailed_placement
 
   set touched 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
+    if {[dict exists $before $name] && $name ni $rewire &&
         [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

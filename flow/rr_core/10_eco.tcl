@@ -29,6 +29,15 @@ foreach mode {func shift} {
   }
 }
 
+# Port registers off the mean arrival once the wires are extracted
+source flow/common/clock_balance.tcl
+read_constraints func
+set early [port_registers_early core_clk $core_clock_ports $port_register_tolerance]
+puts "10_eco: $early port registers early on the extracted clock"
+if {$early} {
+  dict set faults func [linsert [expr {[dict exists $faults func] ? [dict get $faults func] : {}}] 0 ports]
+}
+
 set markers [router_markers $report_dir/9_route_check.rpt]
 puts "10_eco: $markers router violations before"
 

@@ -46,6 +46,10 @@ write_spef $layout_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $layout_dir/final.spef
 }
+
+# The port budgets' reference register is chosen when the SDC is read, so
+# the SDC is read again on the extracted wires.
+read_constraints
 report_checks -path_delay max -group_path_count 10 -format full_clock -corner slow > $report_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock -corner fast > $report_dir/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.rpt

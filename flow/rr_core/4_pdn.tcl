@@ -53,8 +53,11 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows $s
 # ----------------------------------------------------------------------------
 # Tile grid
 # ----------------------------------------------------------------------------
-# M7 straps join the tiles' M6 supply pins to the M8 straps.
-define_pdn_grid -name tile -voltage_domains CORE -macro -cells $tile_master -grid_over_boundary
+# M7 straps join the tiles' M6 supply pins to the M8 straps. The core's M5
+# straps stop short of the tiles, because a strap that ran up to a tile's M5
+# signal pin left the router only a via from M6 inside the tile.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells $tile_master -grid_over_boundary \
+  -halo [list $tile_halo $tile_halo $tile_halo $tile_halo]
 lassign $tile_strap_m7 layer width spacing pitch offset
 add_pdn_stripe -grid tile -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $cut_pitch_v6

@@ -81,6 +81,15 @@ estimate_parasitics -placement
 
 lassign [clock_spread $sinks] earliest latest
 puts [format "cts: core_clk at SS from %.1f to %.1f ps over every flop, tiles included" $earliest $latest]
+
+# ----------------------------------------------------------------------------
+# Port registers to the mean arrival
+# ----------------------------------------------------------------------------
+balance_port_registers core_clk $core_clock_ports -placement $port_register_tolerance \
+  $port_register_rounds $clock_delay_cells
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_latency -corner slow > $report_dir/8_cts_latency.rpt
 
 # ----------------------------------------------------------------------------

@@ -21,6 +21,9 @@ global_route -verbose -congestion_report_file $report_dir/9_route_congestion.rpt
 # ----------------------------------------------------------------------------
 set sinks [core_clock_sinks slow]
 balance_sinks $sinks -global_routing $balance_aim $balance_rounds $clock_delay_cells
+read_constraints
+balance_port_registers core_clk $core_clock_ports -global_routing $port_register_tolerance \
+  $port_register_rounds $clock_delay_cells
 detailed_placement
 global_route -verbose -congestion_report_file $report_dir/9_route_congestion.rpt
 
@@ -96,6 +99,10 @@ write_spef $layout_dir/9_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $layout_dir/9_route.spef
 }
+
+# The port budgets' reference register is chosen when the SDC is read, so
+# the SDC is read again on the extracted wires.
+read_constraints
 foreach corner {slow fast} {
   puts "9_route $corner extracted: setup [format %.1f [worst_slack -max -corner $corner]] ps,\
     hold [format %.1f [worst_slack -min -corner $corner]] ps"

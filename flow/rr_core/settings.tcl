@@ -4,6 +4,9 @@
 
 set design        rr_core
 set layout_dir    build/rr_core/layout
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set layout_dir $::env(LAYOUT_DIR)
+}
 set sdc_file      constraints/rr_core.sdc
 set netlist       build/rr_core/synth/rr_core.v
 if {[info exists ::env(LAYOUT_NETLIST)]} {
@@ -88,6 +91,7 @@ set strap_m8            {M8    1.8    2.2      8.0    2.0}
 set strap_m9            {M9    1.8    1.7      7.0    2.0}
 set sram_strap_m5       {M5    0.312  0.768    2.16   0.300}
 set tile_strap_m7       {M7    0.544  0.256    5.4    1.0}
+set tile_halo           1.0
 
 # M8 and M9 spread the bumps' current over the die, at 1.8 um under the 2 um
 # width limit. At a 7 um pitch at least two M9 straps of each net lie under
@@ -160,9 +164,17 @@ set clock_root_buffer       BUFx12_ASAP7_75t_L
 set clock_cluster_size      24
 set clock_cluster_diameter  20
 set clock_skew_aim          50
-set clock_delay_cells       {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Delay buffers start at x4: BUFx2 behind a cluster of 24 flops left 865 clock
+# pins above the 60 ps slew limit at TT.
+set clock_delay_cells       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set balance_aim             70
-set balance_rounds          6
+set balance_rounds          8
+
+# Registers on the core_clk ports are raised to within this of the mean
+# register arrival (ps, late), which the port budgets count from.
+set core_clock_ports        {mask_* out_* scan_in* scan_out*}
+set port_register_tolerance 20
+set port_register_rounds    8
 set sram_clock_pin          clk
 set setup_margin            10
 set hold_margin             10
