@@ -28,6 +28,9 @@ module rr_core_tb;
   localparam string SHORT_CASE   = "shift1";
   localparam string BLOCK_CASE   = "row_end";
 
+  // Core resets this many cycles ahead of a burst that is due
+  localparam int RESULT_RESET_LEADS [3] = '{20, 32, 44};
+
   localparam logic [15:0] ADDR_ID         = 16'h0000;
   localparam logic [15:0] ADDR_CTRL       = 16'h0004;
   localparam logic [15:0] ADDR_STATUS     = 16'h0008;
@@ -124,6 +127,17 @@ module rr_core_tb;
     .scan_out   (scan_out)
   );
 
+  logic tile_check_start;
+  logic tile_check_done;
+  int   tile_check_errors;
+
+  rr_core_tb_tile_check u_tile_check (
+    .core_clk (core_clk),
+    .start    (tile_check_start),
+    .done     (tile_check_done),
+    .errors   (tile_check_errors)
+  );
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -139,10 +153,24 @@ module rr_core_tb;
 
   // The fabric clock is set off the 10 ps grid, so that no hclk edge, and no
   // reset or bus change made on one, meets a core_clk edge.
+  // It stops low while the bench waits on rendering with the bus idle,
+  // because its edges cost as much simulation time as the core's. It
+  // restarts on its own edge grid.
+  logic hclk_enable;
+
   initial begin
+    real stopped_at;
     hclk = 1'b0;
     #0.295;
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever begin
+      #(HCLK_PERIOD / 2.0) hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b0;
+      if (!hclk_enable) begin
+        stopped_at = $realtime;
+        wait (hclk_enable);
+        #(HCLK_PERIOD * $ceil(($realtime - stopped_at) / HCLK_PERIOD) - ($realtime - stopped_at));
+      end
+    end
   end
 
   // ==========================================================================
@@ -336,9 +364,10 @@ module rr_core_tb;
     seen_out_data   = out_data;
   end
 
-  // A quarter cycle after the falling edge, once test code has driven the bus
+  // At the first core_clk edge after the falling edge, once test code has
+  // driven the bus. A delay of its own would add a time step every cycle.
   always @(negedge hclk) begin
-    #(HCLK_PERIOD / 4.0);
+    @(core_clk);
     seen_hsel      = hsel;
     seen_hready    = hready;
     seen_hwrite    = hwrite;
@@ -481,6 +510,17 @@ module rr_core_tb;
     if (ahb_issued > 0) begin
       ahb_wait(ahb_issued - 1);
     end
+  endtask
+
+  // Only with no transfer queued or in flight and both resets released
+  task automatic host_clock_stop();
+    if (ahb_done == ahb_issued && ahb_queue.size() == 0 && !ahb_manual && hresetn && core_rst_n) begin
+      hclk_enable = 1'b0;
+    end
+  endtask
+
+  task automatic host_clock_start();
+    hclk_enable = 1'b1;
   endtask
 
   task automatic ahb_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
@@ -1228,9 +1268,11 @@ module rr_core_tb;
   task automatic finish_run();
     logic [31:0] status;
     logic [31:0] expected;
+    host_clock_stop();
     while (out_index < out_limit) begin
       @(negedge core_clk);
     end
+    host_clock_start();
     if (out_index != out_count) begin
       report_error($sformatf("case %s: run ended after %0d of %0d output beats", case_name, out_index, out_count));
     end
@@ -1290,19 +1332,25 @@ module rr_core_tb;
   endtask
 
   task automatic wait_core_cycles(input int cycles);
+    host_clock_stop();
     repeat (cycles) @(negedge core_clk);
+    host_clock_start();
   endtask
 
   task automatic wait_out_beats(input int beats);
+    host_clock_stop();
     while (out_index < beats && out_index < out_limit) begin
       @(negedge core_clk);
     end
+    host_clock_start();
   endtask
 
   task automatic wait_mask_beats(input int beats);
+    host_clock_stop();
     while (mask_stored < beats && mask_window) begin
       @(negedge core_clk);
     end
+    host_clock_start();
   endtask
 
   task automatic check_settings();
@@ -1728,7 +1776,16 @@ module rr_core_tb;
 
   task automatic test_row_end();
     start_bench();
+
+    // The tile check runs beside the case's set-up writes.
+    tile_check_start = 1'b1;
     run_case("row_end", 1'b1);
+    while (!tile_check_done) begin
+      @(negedge core_clk);
+    end
+    if (tile_check_errors != 0) begin
+      report_error($sformatf("tile check: %0d errors", tile_check_errors));
+    end
     if (run_passes % int'(reg_image[4]) == 0) begin
       report_error("case row_end has no shorter last block");
     end
@@ -2091,6 +2148,23 @@ module rr_core_tb;
     write_expect(ADDR_WEIGHT3, 32'h0, 1'b0);
   endtask
 
+  // Minimum-length core reset from the current falling core_clk edge
+  task automatic core_reset_now();
+    int core_start;
+    int edges;
+    core_rst_n = 1'b0;
+    core_start = core_cycle;
+    edges      = 0;
+    do begin
+      @(posedge hclk);
+      edges++;
+    end while (edges < RESET_CYCLES || core_cycle - core_start < RESET_CYCLES);
+    @(negedge hclk);
+    core_rst_n = 1'b1;
+    model_core_reset();
+    wait_core_reset_window();
+  endtask
+
   task automatic test_core_reset();
     int burst;
     start_bench();
@@ -2121,6 +2195,21 @@ module rr_core_tb;
     wait_core_cycles(pass_cycles[1] / 2);
     core_reset_with_access();
     check_after_core_reset();
+
+    // Around the second pass's last tap, with its results still in the
+    // tiles. Passes run back to back, so its burst is due one pass after
+    // the first burst.
+    foreach (RESULT_RESET_LEADS[i]) begin
+      restart_case(1'b0);
+      wait_out_beats(1);
+      wait_core_cycles(pass_cycles[1] - RESULT_RESET_LEADS[i]);
+      if (out_index != burst) begin
+        report_error($sformatf("%0d output beats before the reset %0d cycles ahead of the second burst, expected %0d",
+                               out_index, RESULT_RESET_LEADS[i], burst));
+      end
+      core_reset_now();
+      read_expect(ADDR_STATUS, 32'h0);
+    end
 
     restart_case(1'b1);
   endtask
@@ -2204,9 +2293,11 @@ module rr_core_tb;
   // Test: output stall and slow mask input
   // ==========================================================================
 
+  // Three blocks of two passes, so both band buffers turn over under the
+  // slow mask input.
   task automatic test_stall();
     start_bench();
-    load_case("workload");
+    load_case("blocks");
     write_setup(1'b0);
     analyse_run();
     mask_mode        = 1;
@@ -2267,6 +2358,8 @@ module rr_core_tb;
     hwrite              = 1'b0;
     hsize               = SIZE_WORD;
     hwdata              = 32'h0;
+    hclk_enable         = 1'b1;
+    tile_check_start    = 1'b0;
     hready_override     = 1'b0;
     hready_forced       = 1'b1;
     mask_valid          = 1'b0;
@@ -2366,6 +2459,386 @@ module rr_core_tb;
     test_name = test_list;
     wait_core_cycles(200);
     finish_bench();
+  end
+
+endmodule
+
+// ============================================================================
+// Tile port check
+// ============================================================================
+
+// A tile of its own, driven at its ports, for what the top never does at
+// LANES = 8: ring entries outside the top's three row slots, writes to every
+// entry from both ports, and passes with fewer active lanes.
+module rr_core_tb_tile_check (
+  input  logic core_clk,
+  input  logic start,
+  output logic done,
+  output int   errors
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LANES   = rr_pkg::LANES;
+  localparam int TAPS    = 121;
+  localparam int PASSES  = 4;
+  localparam int LATENCY = 48;
+  localparam int SHIFT   = 24;
+
+  logic        clock_on;
+  logic        tile_clk;
+  logic        rst_n;
+  logic        tap_valid;
+  logic        tap_pass;
+  logic        tap_first;
+  logic        tap_last;
+  logic [2:0]  tap_kernel;
+  logic [3:0]  tap_sample;
+  logic [5:0]  tap_base;
+  logic [9:0]  tap_re;
+  logic [9:0]  tap_im;
+  logic        pix_we0;
+  logic [5:0]  pix_addr0;
+  logic [7:0]  pix_data0;
+  logic        pix_we1;
+  logic [5:0]  pix_addr1;
+  logic [7:0]  pix_data1;
+  logic        par_valid;
+  logic [4:0]  par_addr;
+  logic [13:0] par_data;
+  logic        res_valid;
+  logic [3:0]  res_lane;
+  logic [15:0] res_data;
+  logic [1:0]  scan_out;
+
+  // The tile's clock runs only during the check. clock_on changes while
+  // core_clk is low.
+  assign tile_clk = core_clk & clock_on;
+
+  rr_tile u_tile (
+    .core_clk   (tile_clk),
+    .rst_n      (rst_n),
+    .tap_valid  (tap_valid),
+    .tap_pass   (tap_pass),
+    .tap_first  (tap_first),
+    .tap_last   (tap_last),
+    .tap_kernel (tap_kernel),
+    .tap_sample (tap_sample),
+    .tap_base   (tap_base),
+    .tap_re     (tap_re),
+    .tap_im     (tap_im),
+    .pix_we0    (pix_we0),
+    .pix_addr0  (pix_addr0),
+    .pix_data0  (pix_data0),
+    .pix_we1    (pix_we1),
+    .pix_addr1  (pix_addr1),
+    .pix_data1  (pix_data1),
+    .par_valid  (par_valid),
+    .par_addr   (par_addr),
+    .par_data   (par_data),
+    .res_valid  (res_valid),
+    .res_lane   (res_lane),
+    .res_data   (res_data),
+    .scan_en    (1'b0),
+    .scan_in    (2'b00),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Pass plan
+  // ==========================================================================
+
+  int pass_lanes  [PASSES];
+  int pass_sample [PASSES][LANES];
+  int pass_blend  [PASSES][LANES];
+  int pass_weight [PASSES][6];
+
+  // Full lanes, three lanes, one lane, and one lane short across a sample
+  // boundary
+  function automatic void plan_passes();
+    int low [PASSES];
+    pass_lanes[0] = LANES;
+    pass_lanes[1] = 3;
+    pass_lanes[2] = 1;
+    pass_lanes[3] = LANES - 1;
+    low[0] = 4;
+    low[1] = 9;
+    low[2] = 0;
+    low[3] = 6;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pass_sample[pass][lane] = low[pass] + ((pass == 3) ? lane % 2 : 0);
+        pass_blend[pass][lane]  = int'($urandom_range(1023));
+      end
+      for (int kernel = 0; kernel < 6; kernel++) begin
+        pass_weight[pass][kernel] = int'($urandom_range(4095));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+
+  logic [7:0]      ring [64];
+  longint          sum_re [LANES][2];
+  longint          sum_im [LANES][2];
+  longint unsigned intensity [LANES];
+  int              model_pass;
+  int              expected [PASSES][LANES];
+  logic            received [PASSES][LANES];
+  int              received_count [PASSES];
+  int              result_pass;
+  int              last_tap_cycle;
+  int              cycle;
+
+  function automatic longint blend(input longint low, input longint high, input int weight);
+    return (longint'(weight) * low + (64'sd1024 - longint'(weight)) * high + 64'sd65536) >>> 17;
+  endfunction
+
+  function automatic int round_output(input longint unsigned value);
+    value = (value + (64'd1 << (SHIFT - 1))) >> SHIFT;
+    return (value > 64'd65535) ? 65535 : int'(value);
+  endfunction
+
+  // Writes of a cycle are seen by its own tap
+  function automatic void model_cycle();
+    if (pix_we0) begin
+      ring[pix_addr0] = pix_data0;
+    end
+    if (pix_we1) begin
+      ring[pix_addr1] = pix_data1;
+    end
+    if (!tap_valid) begin
+      return;
+    end
+    if (tap_pass) begin
+      model_pass++;
+    end
+    for (int lane = 0; lane < pass_lanes[model_pass]; lane++) begin
+      longint pixel;
+      int     bracket;
+      pixel   = longint'(ring[(int'(tap_base) + lane) % 64]);
+      bracket = pass_sample[model_pass][lane];
+      for (int side = 0; side < 2; side++) begin
+        if (int'(tap_sample) == bracket + side) begin
+          if (tap_first) begin
+            sum_re[lane][side] = 0;
+            sum_im[lane][side] = 0;
+          end
+          sum_re[lane][side] += pixel * longint'(signed'(tap_re));
+          sum_im[lane][side] += pixel * longint'(signed'(tap_im));
+        end
+      end
+      if (tap_last && int'(tap_sample) == bracket + 1) begin
+        longint blend_re;
+        longint blend_im;
+        blend_re = blend(sum_re[lane][0], sum_re[lane][1], pass_blend[model_pass][lane]);
+        blend_im = blend(sum_im[lane][0], sum_im[lane][1], pass_blend[model_pass][lane]);
+        if (tap_kernel == 3'd0) begin
+          intensity[lane] = 0;
+        end
+        intensity[lane] += longint'(pass_weight[model_pass][tap_kernel]) *
+                           longint'(blend_re * blend_re + blend_im * blend_im);
+        if (tap_kernel == 3'd5) begin
+          expected[model_pass][lane] = round_output(intensity[lane]);
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Result check
+  // ==========================================================================
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("[%0.3f ns] ERROR tile check: %s", $realtime, message);
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (clock_on && rst_n) begin
+      if ($isunknown(res_valid)) begin
+        fail("res_valid unknown");
+      end else if (res_valid) begin
+        int lane;
+        lane = int'(res_lane);
+        if (result_pass >= PASSES || result_pass > model_pass) begin
+          fail($sformatf("result for lane %0d with no pass outstanding", lane));
+        end else if (lane >= pass_lanes[result_pass] || received[result_pass][lane]) begin
+          fail($sformatf("pass %0d: result for lane %0d, which is inactive or done", result_pass, lane));
+        end else begin
+          received[result_pass][lane] = 1'b1;
+          received_count[result_pass]++;
+          if (int'(res_data) !== expected[result_pass][lane]) begin
+            fail($sformatf("pass %0d lane %0d gave %0d, expected %0d", result_pass, lane, res_data,
+                           expected[result_pass][lane]));
+          end
+          if (cycle - last_tap_cycle > LATENCY + 1) begin
+            fail($sformatf("pass %0d lane %0d came %0d cycles after the last tap", result_pass, lane,
+                           cycle - last_tap_cycle));
+          end
+          if (received_count[result_pass] == pass_lanes[result_pass]) begin
+            result_pass++;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  task automatic idle_pins();
+    tap_valid = 1'b0;
+    tap_pass  = 1'b0;
+    tap_first = 1'b0;
+    tap_last  = 1'b0;
+    pix_we0   = 1'b0;
+    pix_we1   = 1'b0;
+    par_valid = 1'b0;
+  endtask
+
+  task automatic tick();
+    model_cycle();
+    @(negedge core_clk);
+    cycle++;
+    idle_pins();
+  endtask
+
+  // Random writes on both ports, one entry in four hit by both
+  task automatic random_pixels();
+    pix_we0   = 1'($urandom);
+    pix_addr0 = 6'($urandom);
+    pix_data0 = 8'($urandom);
+    pix_we1   = 1'($urandom);
+    pix_addr1 = ($urandom_range(3) == 0) ? pix_addr0 : 6'($urandom);
+    pix_data1 = 8'($urandom);
+  endtask
+
+  task automatic write_parameter(input int address, input int value);
+    par_valid = 1'b1;
+    par_addr  = 5'(address);
+    par_data  = 14'(value);
+    tick();
+  endtask
+
+  // Kernel weights and shift only with no pass in the tile
+  task automatic load_pass(input int pass);
+    for (int kernel = 0; kernel < 6; kernel++) begin
+      write_parameter(24 + kernel, pass_weight[pass][kernel]);
+    end
+    write_parameter(30, SHIFT);
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_parameter(lane, (pass_sample[pass][lane] << 10) | pass_blend[pass][lane]);
+    end
+    write_parameter(16, pass_lanes[pass]);
+  endtask
+
+  task automatic run_pass(input int pass);
+    int low;
+    int high;
+    int index;
+    low  = 15;
+    high = 0;
+    for (int lane = 0; lane < pass_lanes[pass]; lane++) begin
+      low  = (pass_sample[pass][lane] < low) ? pass_sample[pass][lane] : low;
+      high = (pass_sample[pass][lane] > high) ? pass_sample[pass][lane] : high;
+    end
+    // Lanes of the lower bracket finish before the last tap.
+    last_tap_cycle = 32'h3FFF_FFFF;
+    index = 0;
+    for (int kernel = 0; kernel < 6; kernel++) begin
+      for (int sample = low; sample <= high + 1; sample++) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          tap_valid  = 1'b1;
+          tap_pass   = (index == 0);
+          tap_first  = (tap == 0);
+          tap_last   = (tap == TAPS - 1);
+          tap_kernel = 3'(kernel);
+          tap_sample = 4'(sample);
+          tap_base   = 6'($urandom);
+          tap_re     = 10'($urandom);
+          tap_im     = 10'($urandom);
+          random_pixels();
+          index++;
+          tick();
+        end
+      end
+    end
+    last_tap_cycle = cycle - 1;
+  endtask
+
+  initial begin
+    done       = 1'b0;
+    errors     = 0;
+    clock_on   = 1'b0;
+    rst_n      = 1'b0;
+    cycle      = 0;
+    model_pass = -1;
+    result_pass = 0;
+    last_tap_cycle = 0;
+    pix_addr0  = 6'd0;
+    pix_addr1  = 6'd0;
+    pix_data0  = 8'd0;
+    pix_data1  = 8'd0;
+    par_addr   = 5'd0;
+    par_data   = 14'd0;
+    tap_kernel = 3'd0;
+    tap_sample = 4'd0;
+    tap_base   = 6'd0;
+    tap_re     = 10'd0;
+    tap_im     = 10'd0;
+    idle_pins();
+    for (int pass = 0; pass < PASSES; pass++) begin
+      received_count[pass] = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        received[pass][lane] = 1'b0;
+        expected[pass][lane] = -1;
+      end
+    end
+
+    wait (start);
+    @(negedge core_clk);
+    plan_passes();
+    clock_on = 1'b1;
+    repeat (4) tick();
+    rst_n = 1'b1;
+    repeat (3) tick();
+
+    // Every entry from both ports
+    for (int round = 0; round < 2; round++) begin
+      for (int pair = 0; pair < 32; pair++) begin
+        pix_we0   = 1'b1;
+        pix_addr0 = 6'(2 * pair + round);
+        pix_data0 = 8'($urandom);
+        pix_we1   = 1'b1;
+        pix_addr1 = 6'(2 * pair + 1 - round);
+        pix_data1 = 8'($urandom);
+        tick();
+      end
+    end
+
+    for (int pass = 0; pass < PASSES; pass++) begin
+      load_pass(pass);
+      run_pass(pass);
+      repeat (LATENCY + 4) begin
+        random_pixels();
+        tick();
+      end
+    end
+
+    for (int pass = 0; pass < PASSES; pass++) begin
+      if (received_count[pass] != pass_lanes[pass]) begin
+        fail($sformatf("pass %0d gave %0d of %0d results", pass, received_count[pass], pass_lanes[pass]));
+      end
+    end
+    clock_on = 1'b0;
+    done     = 1'b1;
   end
 
 endmodule

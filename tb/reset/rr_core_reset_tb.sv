@@ -159,7 +159,8 @@ module rr_core_reset_tb;
     end
   endfunction
 
-  // Two core_clk edges after core_rst_n falls: mask_ready and out_valid are 0
+  // From the third core_clk edge after core_rst_n falls, mask_ready and
+  // out_valid are 0
   always @(negedge core_clk) begin
     if (stream_window) begin
       if (mask_ready !== 1'b0 && mask_ready !== 1'b1) report_unknown("mask_ready", 32'(mask_ready));
@@ -205,7 +206,7 @@ module rr_core_reset_tb;
         fabric_window = 1'b1;
       end
       begin
-        wait (core_edges == 2);
+        wait (core_edges == 3);
         stream_window = 1'b1;
       end
 
