@@ -2512,32 +2512,32 @@ module rr_core_tb_tile_check (
   logic [15:0] res_data;
   logic [1:0]  scan_out;
 
-  // Outside the check the tile takes the inputs of the core's tile 0, so
-  // that every rr_tile of the bench runs the same workload and its activity
-  // stands for the tile's power. clock_on changes while core_clk is low.
+  // The tile's clock runs in every test, so that every rr_tile of the
+  // bench is clocked through the workload; outside the check its inputs stay
+  // idle. clock_on changes while core_clk is low.
   assign tile_clk = core_clk;
 
   rr_tile u_tile (
     .core_clk   (tile_clk),
-    .rst_n      (clock_on ? rst_n      : rr_core_tb.dut.u_tile_0.rst_n),
-    .tap_valid  (clock_on ? tap_valid  : rr_core_tb.dut.u_tile_0.tap_valid),
-    .tap_pass   (clock_on ? tap_pass   : rr_core_tb.dut.u_tile_0.tap_pass),
-    .tap_first  (clock_on ? tap_first  : rr_core_tb.dut.u_tile_0.tap_first),
-    .tap_last   (clock_on ? tap_last   : rr_core_tb.dut.u_tile_0.tap_last),
-    .tap_kernel (clock_on ? tap_kernel : rr_core_tb.dut.u_tile_0.tap_kernel),
-    .tap_sample (clock_on ? tap_sample : rr_core_tb.dut.u_tile_0.tap_sample),
-    .tap_base   (clock_on ? tap_base   : rr_core_tb.dut.u_tile_0.tap_base),
-    .tap_re     (clock_on ? tap_re     : rr_core_tb.dut.u_tile_0.tap_re),
-    .tap_im     (clock_on ? tap_im     : rr_core_tb.dut.u_tile_0.tap_im),
-    .pix_we0    (clock_on ? pix_we0    : rr_core_tb.dut.u_tile_0.pix_we0),
-    .pix_addr0  (clock_on ? pix_addr0  : rr_core_tb.dut.u_tile_0.pix_addr0),
-    .pix_data0  (clock_on ? pix_data0  : rr_core_tb.dut.u_tile_0.pix_data0),
-    .pix_we1    (clock_on ? pix_we1    : rr_core_tb.dut.u_tile_0.pix_we1),
-    .pix_addr1  (clock_on ? pix_addr1  : rr_core_tb.dut.u_tile_0.pix_addr1),
-    .pix_data1  (clock_on ? pix_data1  : rr_core_tb.dut.u_tile_0.pix_data1),
-    .par_valid  (clock_on ? par_valid  : rr_core_tb.dut.u_tile_0.par_valid),
-    .par_addr   (clock_on ? par_addr   : rr_core_tb.dut.u_tile_0.par_addr),
-    .par_data   (clock_on ? par_data   : rr_core_tb.dut.u_tile_0.par_data),
+    .rst_n      (rst_n),
+    .tap_valid  (tap_valid),
+    .tap_pass   (tap_pass),
+    .tap_first  (tap_first),
+    .tap_last   (tap_last),
+    .tap_kernel (tap_kernel),
+    .tap_sample (tap_sample),
+    .tap_base   (tap_base),
+    .tap_re     (tap_re),
+    .tap_im     (tap_im),
+    .pix_we0    (pix_we0),
+    .pix_addr0  (pix_addr0),
+    .pix_data0  (pix_data0),
+    .pix_we1    (pix_we1),
+    .pix_addr1  (pix_addr1),
+    .pix_data1  (pix_data1),
+    .par_valid  (par_valid),
+    .par_addr   (par_addr),
+    .par_data   (par_data),
     .res_valid  (res_valid),
     .res_lane   (res_lane),
     .res_data   (res_data),
