@@ -534,3 +534,12 @@ M5 and M7 with repeaters. The tile's ports are therefore given 40% of the
 period (296 ps) outside the tile in each direction, which leaves the rest of
 the cycle to the stage's clock-to-output, the channel wire and the tile's own
 input register. The scan ports get the tester's 30% (222 ps).
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit c3c3a08. Its tile RTL is that of the routed tile
+views, and the benches reach 99.5% of lines and 98.8% of branches with 28 of
+30 and 18 of 20 top mutants and 30 of 30 tile mutants caught, in the
+sign-off runs of this RTL. A later change to rtl/ needs a reason from a
+report, a review finding or a failing test, named in its commit.

@@ -9,3 +9,12 @@ place,rr_core,-58.4,-322.6,,,,,39109,b12195d-dirty
 cts,rr_core,-147.4,-5950.5,4.8,,,,,b12195d-dirty
 route,rr_core,-50.5,,4.8,0,0,,,b12195d-dirty
 final,rr_core,-62.9,-374.4,10.5,0,0,114068.9,53683,b12195d-dirty
+final,rr_core,-11.2,-11.2,12.2,,0,113799.4,49464,4b8e9a0-dirty
+final,rr_core,-179.3,-4253.1,9.6,,,,,4b8e9a0-dirty
+synth,rr_core,-104.1,-3403.2,,,,4521.56,22852,c3c3a08
+place,rr_core,-81.5,-686.6,,,,,39510,c3c3a08-dirty
+final,rr_core,-88.3,-2143.0,12.7,,2,114232.8,54863,c3c3a08-dirty
+place,rr_core,-81.8,-560.9,,,,,39351,3aace30
+cts,rr_core,-153.2,,1.3,,,,,3aace30
+route,rr_core,-56.0,,10.0,1,0,,,3aace30
+final,rr_core,-55.5,-486.4,12.9,1,0,113995.1,53416,3aace30

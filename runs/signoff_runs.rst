@@ -69,3 +69,29 @@ decode and data and in a lane's active flag, which the cases' fixed ring
 positions and full active lane counts do not reach. Setup slack at SS was
 +22.8 ps, hold at FF +9.7 ps, skew 39.1 ps, IR drop within 0.5%, DRC and
 LVS clean. The figures were recorded in runs/signoff.csv.
+
+3 rr_core, whole run on the rebuilt top
+=======================================
+
+The rebuilt top (runs/rr_core_closure.rst) was signed off whole from
+commit 1bf1218 with --record. 27 checks passed, among them drc, lvs, ir
+(2.41%), clocks, crossings, equiv, rtl, gatesim, coverage (99.5% lines,
+98.8% branches) and mutants (28 of 30, 18 of 20). It ended in SIGNOFF FAIL
+on slack alone: setup at SS in func mode -43.5 ps on 21 endpoints (scan_in
+ports to the tile chains and 14 channel-feed and out_ready endpoints) and
+-17.4 ps on 5 scan_out ports. levels stayed open, since the tile's report
+predated the last RTL change.
+
+4 rr_tile, third whole run
+==========================
+
+The tile was run whole again, from commit 3850714, after the bench had
+gained the tile port check. A first attempt stopped on the bench's own
+design check: the check's tile took tile 0's inputs by hierarchical names,
+which reach inside the design, and before that its gated clock had left the
+power check without a running clock. It ended in
+SIGNOFF PASS with 26 checks passed: mutants 30 of 30 and 20 of 20,
+coverage 99.7% of lines and 95.8% of branches, setup +22.8 ps at SS, hold
++9.7 ps at FF, power 7.535 mW, IR drop 0.44%. The bench's note gave 64 s
+for all runs, over the 40 s of the specification (listed as open). The
+top's levels check then passed in a run of its own.
