@@ -133,7 +133,7 @@ ci-flow:
 	$(MAKE) tile-final
 	$(MAKE) synth-core equivalence-core
 	$(MAKE) core-final bump-sources-check
-	$(MAKE) tile-scan core-scan
+	$(MAKE) tile-scan core-scan scan-ports
 	$(MAKE) ci-floorplan
 	$(MAKE) ci-early
 	python3 flow/check_gate.py rr_tile rr_core

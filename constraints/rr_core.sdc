@@ -128,6 +128,17 @@ set_input_delay  {*}$host_reference -min 0                 $host_scan_inputs
 set_output_delay {*}$host_reference -max $host_scan_budget $host_scan_outputs
 set_output_delay {*}$host_reference -min 0                 $host_scan_outputs
 
+# In func mode scan_en is 0, so every scan flip-flop takes D and none reads
+# SI. The scan_in ports reach nothing but SI pins and the scan_out ports are
+# read by the tester only while scan_en is 1 (interface, section 1); both
+# facts are proved on the routed netlists by the scan port check (plan,
+# section 12.1). Their setup paths therefore carry no function in func mode
+# and are false there. Their hold checks stay, and in shift mode both stay.
+if {$sdc_mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in*}]
+  set_false_path -setup -to   [get_ports {scan_out*}]
+}
+
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------

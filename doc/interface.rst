@@ -51,6 +51,12 @@ Scan chains 0 to 23 are the tiles' chains (tile ``t``, chain ``h`` on port
 ``2t + h``). Chains 24 to 29 are the top's core_clk chains and 30 and 31 its
 hclk chains.
 
+The scan ports serve only the tester. While ``scan_en`` is 0 no flip-flop
+reads ``scan_in``, and ``scan_out`` carries no function: the tester drives
+``scan_in`` and samples ``scan_out`` only while ``scan_en`` is 1, at the
+shift clock of 100 MHz, within 30% of that period outside the core. In func
+mode their setup is therefore not timed; their hold is timed in both modes.
+
 2 AHB-Lite slave
 ================
 

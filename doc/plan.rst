@@ -479,6 +479,26 @@ core_clk and two in hclk. No chain mixes clock domains or ends on a
 synchronizer's first stage. core_clk, scan_en and scan_in are not registered
 at the tile pins.
 
+12.1 Scan ports in func mode
+----------------------------
+
+The tester uses the scan ports only in shift mode (interface, section 1). In
+func mode scan_en is 0, so that every scan flip-flop takes D and no value on
+SI reaches a register; scan_out is then not read. The top's constraints
+therefore declare the setup paths from ``scan_in`` and to ``scan_out`` false
+in func mode, and keep their hold checks and both checks in shift mode. The
+tile keeps its scan ports at the tester's 30% in both modes.
+
+The scan port check proves the premises on the routed netlists of both
+levels: every SE pin of a scan flip-flop and every tile's scan_en pin is
+reached from the scan_en port through buffers alone, so that each SE pin
+carries scan_en itself; every load reached from a scan_in port is an SI pin,
+a tile's scan_in pin, or a buffer on the way to one; and every scan_out port
+is driven through buffers alone by a scan flip-flop's output or a tile's
+scan_out pin. With scan_en at 0 the mux of each scan flip-flop selects D,
+so no scan_in path is observed at any register, and the scan_out ports
+carry only chain data.
+
 13 Sizing
 =========
 

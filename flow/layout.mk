@@ -295,10 +295,30 @@ $(CORE_CHECKS)/ir_sum.txt: $(call check_inputs,$(LEVEL_DEFS)) flow/check_ir_sum.
 	  --core-def $(CORE_LAYOUT)/final.def --limit $(IR_LIMIT_PCT))
 
 # ----------------------------------------------------------------------------
+# Scan ports: the premises of their func-mode false paths (plan, section 12.1)
+# ----------------------------------------------------------------------------
+SCAN_PORT_NETLISTS = $(TILE_LAYOUT)/final.v $(CORE_LAYOUT)/final.v
+
+$(CORE_CHECKS)/scan_ports.txt: $(call check_inputs,$(SCAN_PORT_NETLISTS)) flow/check_scan_ports.py flow/check_def.py
+	$(call python_check,flow/check_scan_ports.py $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --tile $(TILE_LAYOUT)/final.v --core $(CORE_LAYOUT)/final.v)
+
+# The same check on three broken copies of the tile netlist, each of which
+# must fail on the premise that it breaks.
+$(CORE_CHECKS)/scan_ports_broken.txt: $(call check_inputs,$(SCAN_PORT_NETLISTS)) flow/check_scan_ports.py \
+  flow/check_scan_ports_bad.py flow/check_def.py
+	$(call python_check,flow/check_scan_ports_bad.py $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --tile $(TILE_LAYOUT)/final.v --core $(CORE_LAYOUT)/final.v --dir $(CORE_CHECKS)/scan_ports_broken)
+
+.PHONY: scan-ports
+scan-ports: $(CORE_CHECKS)/scan_ports.txt $(CORE_CHECKS)/scan_ports_broken.txt
+
+# ----------------------------------------------------------------------------
 # All own checks of the core, with a summary
 # ----------------------------------------------------------------------------
 # Every check runs again, and a failed one does not stop the others.
-CORE_OWN_CHECKS = parasitics hierarchy_timing clock_hierarchy tile_clock regfile utilization channels slvt ir_sum
+CORE_OWN_CHECKS = parasitics hierarchy_timing clock_hierarchy tile_clock regfile utilization channels slvt ir_sum \
+                  scan_ports scan_ports_broken
 
 $(CORE_CHECKS)/tile_clock.txt: $(TILE_CHECKS)/clock_check.txt
 	@mkdir -p $(@D)
