@@ -78,12 +78,19 @@ proc eco_patch {faults report} {
     if {"setup" in $found} {
       repair_timing -setup -setup_margin $::setup_margin
     }
+    # Only the ends under the margin are mended. Padding the ends that meet
+    # it narrowly took 3,200 buffers on the layout of commit b04b176 and
+    # turned +12.9 ps of setup into -56.9 ps on the out_ready paths.
     if {"hold" in $found} {
-      repair_timing -hold -hold_margin $::hold_margin
+      repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
     }
   }
-  if {[dict exists $faults func] && "setup" in [dict get $faults func]} {
-    read_constraints func
+  # Hold buffers can push a path past setup, so setup is judged again after
+  # the hold repairs, and mended with the hold buffers on its misses.
+  read_constraints func
+  if {[worst_slack -max -corner slow] < 0} {
+    puts "eco: setup [format %.1f [worst_slack -max -corner slow]] ps after the hold repair"
+    repair_timing -setup -setup_margin $::setup_margin
     set rewire [trim_hold_buffers $::hold_margin]
   }
   detailed_placement
