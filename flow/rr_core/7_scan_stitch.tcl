@@ -171,10 +171,23 @@ foreach chain $chains {
   set out_bterm [$block findBTerm "scan_out\[$port\]"]
   set out_net [$out_bterm getNet]
   $out_bterm disconnect
-  $out_bterm connect $previous
   if {![llength [$out_net getITerms]]} {
     odb::dbNet_destroy $out_net
   }
+
+  # The port buffers skip a port whose net has other loads, and a chain end
+  # that also feeds logic then drove 390 um to scan_out unbuffered, at a
+  # slew of 1.15 ns. Such a port gets a buffer of its own beside the flop.
+  if {[llength [$previous getITerms]] > 1} {
+    set last [lindex $order end]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "scan_out_${port}_buffer"]
+    lassign [scan_centre $last] x y
+    scan_place_near $buffer $x $y
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_out_${port}_net"]
+    [$buffer findITerm Y] connect $previous
+  }
+  $out_bterm connect $previous
 
   # Every SDFH inverts from SI to QN, so an odd length inverts the chain.
   set length [llength $order]
