@@ -135,19 +135,25 @@ def case_workload(lanes):
     return case
 
 
-def blocks_geometry(case):
+def blocks_geometry(case, fresh_samples):
+    """Both cases take their kernels from one seed. reload then draws new
+    kernels for its lower sample only, so a bench run that renders it after
+    blocks rewrites that sample's grid and keeps the upper one."""
     for p in case.run_passes():
         case.set_pass_samples(p, lambda j: 3)
-    case.random_kernels()
+    case.random_kernels(rng=shared_rng("blocks", case.lanes))
+    for q in case.samples_used()[:fresh_samples]:
+        case.kernels[q] = [random_taps(case.rng, TAP_LIMIT)
+                           for _ in range(rr.KERNELS)]
     return case
 
 
 def case_blocks(lanes):
-    return blocks_geometry(Case("blocks", "blocks", lanes, 6, 2))
+    return blocks_geometry(Case("blocks", "blocks", lanes, 6, 2), 0)
 
 
 def case_reload(lanes):
-    return blocks_geometry(Case("reload", "reload", lanes, 6, 2))
+    return blocks_geometry(Case("reload", "reload", lanes, 6, 2), 1)
 
 
 def case_straddle(lanes):
@@ -171,8 +177,7 @@ def case_straddle(lanes):
 def case_row_end(lanes):
     case = Case("row_end", "row_end", lanes, 5, 3)
     for p in case.run_passes():
-        s = case.rng.choice((9, 10))
-        case.set_pass_samples(p, lambda j, s=s: s)
+        case.set_pass_samples(p, lambda j: 10)
     case.random_kernels()
     return case
 
@@ -181,10 +186,10 @@ AMPLITUDES = [0, 1, 2, 3, 4, 6, 8, 12, 16, 32, 64, 255]
 SMALL_SIGNAL_SAMPLE = 0
 
 
-def small_signal_case(name, lanes, shift):
+def small_signal_case(name, lanes, shift, run_length=3):
     """Small taps and a mask whose pixel amplitude ramps up along the band,
     so a fixed small shift gives low, mid-range and saturated outputs."""
-    case = Case(name, name, lanes, 3, 3)
+    case = Case(name, name, lanes, run_length, run_length)
     case.shift = shift
     case.weights = [4095] + [case.rng.randint(2048, 4095)
                              for _ in range(rr.KERNELS - 1)]
@@ -210,6 +215,10 @@ def case_shift0(lanes):
 
 def case_shift1(lanes):
     return small_signal_case("shift1", lanes, 1)
+
+
+def case_short(lanes):
+    return small_signal_case("short", lanes, 1, 2)
 
 
 OFFCENTRE_TAP = 300
@@ -267,7 +276,7 @@ def case_offcentre(lanes):
 
 
 CASES = [case_workload, case_blocks, case_reload, case_straddle, case_row_end,
-         case_shift0, case_shift1, case_shiftmax, case_offcentre]
+         case_shift0, case_shift1, case_short, case_shiftmax, case_offcentre]
 
 
 # --------------------------------------------------------------------------

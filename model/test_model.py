@@ -484,7 +484,7 @@ class Generator(unittest.TestCase):
         for lanes, (_, records) in self.records.items():
             self.assertEqual(sorted(records), sorted([
                 "workload", "blocks", "reload", "straddle", "row_end",
-                "shift0", "shift1", "shiftmax", "offcentre"]))
+                "shift0", "shift1", "short", "shiftmax", "offcentre"]))
 
     def test_file_formats(self):
         for lanes, directory, record in self.each_case():
@@ -561,6 +561,8 @@ class Generator(unittest.TestCase):
                 data.append([line[4:] for line in setup if line[:1] >= "8"])
             self.assertEqual(addresses[0], addresses[1])
             self.assertNotEqual(data[0], data[1])
+            kept = sum(a == b for a, b in zip(data[0], data[1]))
+            self.assertEqual(kept, len(data[0]) // 2)
             masks = [hex_lines(os.path.join(out, name, "mask.hex"))
                      for name in ("blocks", "reload")]
             self.assertEqual(len(masks[0]), len(masks[1]))
@@ -596,6 +598,10 @@ class Generator(unittest.TestCase):
             for name in ("shift0", "shift1"):
                 lines = hex_lines(os.path.join(out, name, "out.hex"))
                 self.assertTrue(any(line[-4:] == "ffff" for line in lines))
+            grids = [[line for line in hex_lines(os.path.join(out, name, "setup.hex"))
+                      if line[:1] >= "8"] for name in ("shift1", "short")]
+            self.assertEqual(grids[0], grids[1])
+            self.assertEqual(len(records["short"]["pass_list"]), 2)
             lines = hex_lines(os.path.join(out, "shiftmax", "out.hex"))
             self.assertTrue(all(int(line, 16) & 0xFFFFFFFF == 0
                                 for line in lines))
