@@ -25,7 +25,7 @@ module rr_core_tb;
   localparam int    TAPS         = 121;
   localparam int    KERNELS      = 6;
   localparam string CASE_ROOT    = "tests/cases/";
-  localparam string SHORT_CASE   = "shift1";
+  localparam string SHORT_CASE   = "short";
   localparam string BLOCK_CASE   = "row_end";
 
   // Core resets this many cycles ahead of a burst that is due
@@ -1925,10 +1925,13 @@ module rr_core_tb;
   logic [31:0] transfer_new;
 
   // kind: 0 register write, 1 memory write, 2 register read, 3 memory read
+  // Memory targets come from a word in each kernel-grid macro and four
+  // weight-map words, so that after its first use a word's other slices are
+  // known and only the target is written again.
   task automatic prepare_transfer(input int kind, input int iteration);
     logic [15:0] word;
-    word = (iteration % 2) ? KGRID_BASE + 16'(((iteration * 37) % 2048) * 16) :
-                             WMAP_BASE + 16'(((iteration * 13) % 256) * 16);
+    word = (iteration % 2) ? KGRID_BASE + 16'(((iteration / 2) % 8) * 'h1000 + 'h250) :
+                             WMAP_BASE + 16'(((iteration / 2) % 4) * 85 * 16);
     transfer_old = pattern(16'(iteration), 32'h5A00_0000);
     transfer_new = pattern(16'(iteration), 32'hC300_0000);
     if (kind == 0 || kind == 2) begin
@@ -1942,7 +1945,9 @@ module rr_core_tb;
     end else begin
       transfer_target = word + 16'(4 * (iteration % 4));
       for (int slice = 0; slice < 4; slice++) begin
-        write_expect(word + 16'(slice * 4), pattern(word + 16'(slice * 4), 32'h0F0F_0000), 1'b0);
+        if (!model_known(word + 16'(slice * 4))) begin
+          write_expect(word + 16'(slice * 4), pattern(word + 16'(slice * 4), 32'h0F0F_0000), 1'b0);
+        end
       end
       write_expect(transfer_target, transfer_old, 1'b0);
     end
@@ -2092,10 +2097,13 @@ module rr_core_tb;
       note($sformatf("transfer kind %0d takes %0d hclk cycles", kind, duration[kind]));
     end
 
+    // hresetn acts at the next hclk edge, so every earlier offset than -2
+    // holds the request until after the release, as -2 does. The core reset
+    // reaches the slave through its synchronizer, three edges later.
     iteration = 0;
     for (int fabric = 0; fabric < 2; fabric++) begin
       for (int kind = 0; kind < 4; kind++) begin
-        for (int offset = -4; offset <= duration[kind] + 1; offset++) begin
+        for (int offset = fabric ? -2 : -4; offset <= duration[kind] + 1; offset++) begin
           set_deadline(20000.0);
           reset_during_transfer(fabric[0], kind, offset, iteration);
           iteration++;
@@ -2233,10 +2241,9 @@ module rr_core_tb;
     pulse_reset(1'b1, 1'b0);
     wait_core_reset_window();
     check_after_core_reset();
-    restart_case(1'b1);
 
-    // hresetn alone, mid-run, first-cycle access after it
-    begin_run(1'b0);
+    // hresetn alone in the restarted run, first-cycle access after it
+    restart_case(1'b0);
     wait_out_beats(1);
     ahb_idle();
     fabric_reset_with_access(1'b0, ADDR_FIRST_PASS, 32'h0, result, rdata);
