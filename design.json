@@ -61,12 +61,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=blocks",
-      "+test=ahb+fabric_reset+reset_min+reset_in_transfer",
+      "+test=stall+blocks",
+      "+test=shift+ahb+fabric_reset+reset_min+reset_in_transfer",
       "+test=straddle",
-      "+test=row_end+core_reset",
-      "+test=shift",
-      "+test=stall"
+      "+test=row_end+core_reset"
     ]
   },
   "spec": "doc/plan.rst",

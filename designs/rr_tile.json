@@ -49,12 +49,10 @@
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
-      "+test=blocks",
-      "+test=ahb+fabric_reset+reset_min+reset_in_transfer",
+      "+test=stall+blocks",
+      "+test=shift+ahb+fabric_reset+reset_min+reset_in_transfer",
       "+test=straddle",
-      "+test=row_end+core_reset",
-      "+test=shift",
-      "+test=stall"
+      "+test=row_end+core_reset"
     ],
     "timescale": "1ns/1ps"
   },

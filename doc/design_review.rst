@@ -12,7 +12,9 @@ Daroca-RR design review table
 The plan was reviewed against the requirements before design work. Each
 finding below was shown with a failing case and fixed in the plan. The table
 gives the case, its severity, the fix and the test or run that covers it.
-Bench runs are named by their plusargs (``test=blocks``).
+Bench tests are named by their plusargs (``test=blocks``). A run can hold
+several tests joined by a plus sign (``test=stall+blocks``), and the tests of
+one run share the memory contents that they load.
 
 .. list-table::
    :header-rows: 1
