@@ -208,6 +208,15 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 
+# The repairs see scan_en as a constant and checked no slew on it, so they
+# shrank and took out tree buffers until 81 SE pins saw 335 ps. The tree is
+# dont_touch from here on.
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # scan_en is under case analysis and keeps its own root buffer.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_connect
