@@ -157,3 +157,58 @@ at most; the top scan simulation passed through all 32 chains.
 The three functional misses and the scan-port misses are left open in
 signoff/pending. Global routing ended with one track of overflow on one
 gcell edge, which detailed routing cleared.
+
+8 Scan ports in func mode
+=========================
+
+The placed top had missed by 81.8 ps, and the routed top by up to 55.5 ps,
+only on paths between the scan ports and the chain ends, which kept the
+tester's 30% of the period in func mode. In func mode scan_en is 0 and no
+flip-flop reads SI, so these setup paths are now false in func mode (plan,
+section 12.1), with their hold checks kept. The scan port check proves the
+premises on both routed netlists and fails on three broken copies of the
+tile netlist::
+
+    PASS  rr_core enable: 11152 SE and tile scan_en pins, each carrying scan_en
+    PASS  rr_core inputs: 32 scan_in ports reach 32 loads, each an SI or tile scan_in pin
+    PASS  inputs: exit 1, FAIL  rr_tile inputs: ... first scan_in[1] reaches
+          g_lane[0].u_lane.accumulator_im[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+
+The top was placed again from its floorplan with the tile views of the
+same commit, and its placed WNS at SS went from -81.8 ps to +50.5 ps.
+
+9 Hold padding, chain ends and the scan_en tree
+===============================================
+
+The first routing on the new constraints read +12.9 ps of setup and +5.4 ps
+of hold at FF before the ECO. The ECO's hold repair, aiming at its 10 ps
+margin, also padded 572 ends that met it narrowly, with 3,200 buffers, and
+left -56.9 ps of setup on out_ready to the output unit's port registers,
+each path with four hold buffers::
+
+    [INFO RSZ-9495] 572 endpoints meet hold too narrowly for coupling and variation. They are padded ...
+    [INFO RSZ-0032] Inserted 2840 hold buffers.
+
+The ECO now mends only the ends under the margin (13 buffers), and judges
+setup again after the hold repair. A sign-off slack run on that layout then
+found one miss of -7.3 ps, from a column-stage result register whose QN
+also ended scan chain 27 and drove 390 um of wire to scan_out[27] at a slew
+of 1.15 ns, because the port buffers skip a port whose net has other loads.
+The stitch now gives such a port a buffer beside the flop. The next
+sign-off timing run met setup (+15.4 ps) and hold (+9.2 ps), and failed
+the electrical check on 81 SE pins at 335 ps against 320 ps: the repairs
+see scan_en as a constant, and had shrunk and removed buffers of its tree.
+The tree is now dont_touch from the stitch on.
+
+==========  ==================================  =========  =========  ========
+Commit      Change                              Final SS   Hold FF    Cells
+==========  ==================================  =========  =========  ========
+7cce681     scan ports false in func mode       -56.9 ps   +10.2 ps   51,918
+4443cf5     ECO mends misses only               +12.9 ps   +10.1 ps   48,719
+d586a00     scan_out buffer at chain ends       +10.5 ps   +10.1 ps   49,997
+b99a10b     scan_en tree dont_touch             +3.9 ps    +10.1 ps   49,719
+==========  ==================================  =========  =========  ========
+
+The figures are the flow's final reports at SS (setup) and FF (hold) in
+func mode. The sign-off timing runs on the layouts of 4443cf5 and d586a00
+were run with --only and are not sign-off runs.

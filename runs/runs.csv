@@ -18,3 +18,10 @@ place,rr_core,-81.8,-560.9,,,,,39351,3aace30
 cts,rr_core,-153.2,,1.3,,,,,3aace30
 route,rr_core,-56.0,,10.0,1,0,,,3aace30
 final,rr_core,-55.5,-486.4,12.9,1,0,113995.1,53416,3aace30
+place,rr_core,50.5,0.0,,,,,39745,7cce681
+final,rr_core,-56.9,-1172.7,10.2,,0,114102.8,51918,7cce681
+final,rr_core,12.9,0.0,10.1,,0,113858.0,48719,4443cf5
+final,rr_core,10.5,0.0,10.1,,0,113960.0,49997,d586a00
+cts,rr_core,11.4,,10.0,,,,,b99a10b
+route,rr_core,-0.8,,1.1,0,0,,,b99a10b
+final,rr_core,3.9,0.0,10.1,0,0,113924.2,49719,b99a10b
