@@ -71,7 +71,8 @@ the routed databases, the GDS and the views under `build/`; `make ci-flow`
 is the flow that CI runs, and `make signoff` runs the sign-off command on
 both levels and then `make core-own-checks`, the project's own checks
 across the hierarchy (flat timing, clock, register file, utilization,
-channels, SLVT share, IR sum). `make tile-scan core-scan` simulate a shift
+channels, SLVT share, IR sum, and the scan port check behind the scan
+ports' func-mode exceptions). `make tile-scan core-scan` simulate a shift
 through every scan chain of both levels.
 
 The project needs the installed `signoff` command, which is the project's
