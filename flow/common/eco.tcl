@@ -93,7 +93,17 @@ proc eco_patch {faults report} {
     repair_timing -setup -setup_margin $::setup_margin
     set rewire [trim_hold_buffers $::hold_margin]
   }
+  # A hard blockage over the free rows is held only while the cells are
+  # legalized, so that the fill still covers those rows afterwards.
+  set free_rows {}
+  if {[info exists ::eco_free_rows]} {
+    lassign $::eco_free_rows x_low y_low x_high y_high
+    set free_rows [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+  }
   detailed_placement
+  if {$free_rows ne ""} {
+    odb::dbBlockage_destroy $free_rows
+  }
 
   set touched 0
   foreach inst [$block getInsts] {

@@ -38,6 +38,26 @@ if {$early} {
   dict set faults func [linsert [expr {[dict exists $faults func] ? [dict get $faults func] : {}}] 0 ports]
 }
 
+# Top row pair of the core
+# The VDD rail at the top of the core is fed only from below, and the cells
+# on it in the channels between the band macros dropped 2.52% at sign-off
+# (limit 2.5%). The cells of the two top rows are moved down.
+set block    [ord::get_db_block]
+set core     [$block getCoreArea]
+set row_pair [lindex [lsort -integer -unique -decreasing [lmap row [$block getRows] {lindex [$row getOrigin] 1}]] 1]
+set ::eco_free_rows [list [$core xMin] $row_pair [$core xMax] [$core yMax]]
+set crowded 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isFiller] || [[$inst getMaster] getType] ne "CORE"} continue
+  if {[lindex [$inst getLocation] 1] >= $row_pair} {
+    incr crowded
+  }
+}
+puts "10_eco: $crowded cells in the top row pair"
+if {$crowded} {
+  dict set faults func [linsert [expr {[dict exists $faults func] ? [dict get $faults func] : {}}] 0 rows]
+}
+
 set markers [router_markers $report_dir/9_route_check.rpt]
 puts "10_eco: $markers router violations before"
 
