@@ -78,6 +78,13 @@ from     = ["u_host.u_register_block.response_error", "u_host.u_register_block.r
 gated_by = ["u_host.u_ahb_slave.u_acknowledge_sync.second_stage"]
 reason   = "held while the acknowledge is high, read only after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile_*.scan_in"]
+modes  = ["func"]
+reason = "scan_in is false for setup in func mode, where scan_en is 0 and no tile flip-flop reads SI; the scan port check proves that scan_in reaches only SI and tile scan_in pins"
+
 # Structure
 [[allow]]
 what   = "unread_input"
