@@ -25,3 +25,4 @@ final,rr_core,10.5,0.0,10.1,,0,113960.0,49997,d586a00
 cts,rr_core,11.4,,10.0,,,,,b99a10b
 route,rr_core,-0.8,,1.1,0,0,,,b99a10b
 final,rr_core,3.9,0.0,10.1,0,0,113924.2,49719,b99a10b
+final,rr_core,3.9,0.0,10.1,0,0,113924.2,49719,7113657

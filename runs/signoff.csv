@@ -1,18 +1,18 @@
 name,figure,value
 rr_core,bench_pass_cycles,1452
-rr_core,cell_area_um2,8067.13
+rr_core,cell_area_um2,7996.26
 rr_core,core_area_um2,191873
 rr_core,die_area_um2,195681
-rr_core,excepted_endpoints,1274
-rr_core,exceptions,8
-rr_core,hold_slack_ns,0.012345
+rr_core,excepted_endpoints,1338
+rr_core,exceptions,10
+rr_core,hold_slack_ns,0.008802
 rr_core,max_delays_ns,6.74
 rr_core,period_ns,0.7407
-rr_core,power_mw,241.857
-rr_core,setup_slack_ns,-0.043519
-rr_core,synth_cells,22852
-rr_core,timed_endpoints,51088
-rr_core,wire_length_um,708050
+rr_core,power_mw,242.445
+rr_core,setup_slack_ns,0.009735
+rr_core,synth_cells,22836
+rr_core,timed_endpoints,51024
+rr_core,wire_length_um,723154
 rr_tile,bench_pass_cycles,1452
 rr_tile,cell_area_um2,4197.06
 rr_tile,core_area_um2,6992.71

@@ -95,3 +95,65 @@ coverage 99.7% of lines and 95.8% of branches, setup +22.8 ps at SS, hold
 +9.7 ps at FF, power 7.535 mW, IR drop 0.44%. The bench's note gave 64 s
 for all runs, over the 40 s of the specification (listed as open). The
 top's levels check then passed in a run of its own.
+
+5 rr_tile, fourth whole run
+===========================
+
+The tile was rebuilt from the committed files on a new machine, with the
+same netlist and layout figures as before, and run whole from commit
+56e215e with the regrouped bench of five runs. It ended in SIGNOFF PASS
+with 26 checks passed: mutants 30 of 30 and 20 of 20, coverage 99.7% of
+lines and 95.8% of branches, setup +22.8 ps at SS, hold +9.7 ps at FF,
+power 7.535 mW, IR drop 0.44%. The bench's note gave 48 s for all runs,
+still over the 40 s of the specification.
+
+6 rr_core, whole run on the layout of commit b99a10b
+====================================================
+
+The top, with the scan ports false for setup in func mode, the ECO that
+mends only hold misses, the scan_out buffers at chain ends and the scan_en
+tree held, was run whole from commit 56e215e. 26 checks passed, among them
+slack's own items (setup +10.4 ps at SS, hold +8.8 ps at FF), electrical,
+drc, lvs, equiv, gatesim, coverage and mutants (28 of 30, 18 of 20). Three
+failed::
+
+    FAIL  crossings    7 of 8 items passed, 476 s
+            fail unlisted/func: 24 crossings with no [[crossing]] entry: scan_in[19] (asynchronous) to u_tile_9.scan_in[1] (core_clk)
+    FAIL  slack        36 of 38 items passed, 3186 s
+            fail pending/setup/func/SS: nothing fails under the pending row rr_core:slack:setup/func/SS: remove the row
+    FAIL  ir           1 of 2 items passed, 3429 s
+            fail drop/VDD: 2.525 % (at most 2.5), 17.7 mV at clock_macro_11 (225.612, 461.97)
+
+A port with a false path counts as asynchronous, so the func-mode scan_in
+ports into the tile scan_in pins are now listed as a static crossing in
+func mode, with the scan port check as the reason; crossings then passed
+in a run of its own. The two slack rows were removed from the open items.
+The drop came from the core's top VDD rail, 4 mV below the next rail down,
+under the cells in the channels between the band macros; the ECO now
+keeps the top row pair free of cells (68 cells moved).
+
+7 rr_core, whole run on the layout of commit 9850dd3
+====================================================
+
+With the crossing listed, the open items cleaned up and the top row pair
+kept free by the ECO, the top was run whole from commit 9850dd3. It ended
+in SIGNOFF PASS with 29 checks passed: setup +9.7 ps at SS and hold +8.8 ps
+at FF, port register skew 24.8 ps (limit 37 ps), clock slew 35.3 ps at TT,
+IR drop 2.34% on VDD and 2.29% on VSS, power 242.4 mW, coverage 99.5% of
+lines and 98.8% of branches, mutants 28 of 30 and 18 of 20, and levels
+passed against the tile's run of section 5. The bench's note gave 68 s,
+with the project's own checks and the scan simulation running beside it
+(53 s in the run of section 6). The project's own checks then all passed
+on the same layouts (runs/excerpts): flat setup +0.3 ps at SS and hold
++10.1 ps at FF, clock insertion 568.8 ps and skew 88.0 ps, IR sum 2.78%,
+and the scan port check with its three broken copies.
+
+==================  ==============================  ==============================
+Figure              Run of section 6                Run of section 7
+==================  ==============================  ==============================
+Verdict             FAIL (crossings, ir, slack)     SIGNOFF PASS
+Setup SS, func      +10.4 ps                        +9.7 ps
+Hold FF             +8.8 ps                         +8.8 ps
+IR drop VDD         2.525%                          2.34%
+Bench note          53 s                            68 s
+==================  ==============================  ==============================

@@ -14,45 +14,48 @@ the review findings and their fixes are in
 
 ## Status
 
-The design is **not signed off**. The hardened tile rr_tile is signed off
-(SIGNOFF PASS, whole run at commit 3850714). Both levels are routed at full
-size with GDS and hand-off views, and the RTL is frozen at commit c3c3a08
-(see section 14 of the plan). The rr_core whole sign-off run fails only on
-setup slack, on paths between the scan ports and the scan chains in the
-functional mode and on 14 functional endpoints by up to 25.9 ps; its levels
-check, open in that run, passed in a run of its own once the tile had
-passed. The open items, each
-with its figure, are listed in [signoff/pending](signoff/pending).
+Both levels are **signed off**: rr_tile and rr_core each ended in SIGNOFF
+PASS in a whole sign-off run started at commit 56e215e (tile) and 9850dd3
+(core), on the layouts that `make` builds from those commits, and the
+project's own checks across the hierarchy pass on the same layouts. The RTL
+is frozen at commit c3c3a08 (see section 14 of the plan). Items that stay
+open, each with its figure and reason, are listed in
+[signoff/pending](signoff/pending): the testbench's total run time, which
+is still above the 40 s that the specification allows, the cell count
+above the planned 340,000, the 2.16 um gaps between stacked kernel-grid
+SRAMs, and four top-level mutants that survive with a written argument.
 
-The table gives the targets against the measured figures. The rr_core
-figures come from its whole sign-off run started at commit 1bf1218 on the
-layout built by the scripts of commit 3aace30, and from the project's own
-checks on that layout. The rr_tile figures come from its whole sign-off run
-at commit 3850714 on the tile layout of commit dabb0b6, whose RTL is
-unchanged since.
+The table gives the targets against the measured figures. The figures come
+from the two whole sign-off runs named above and from the project's own
+checks and stage reports on the layouts of commit 9850dd3 (core) and the
+unchanged tile layout.
 
 | Target | Limit | rr_tile | rr_core | Source |
 |---|---|---|---|---|
-| Setup slack at SS, func | >= 0 | +22.8 ps | -43.5 ps (scan ports, channel feeds) | sign-off `slack` |
-| Hold slack at FF | >= 0 | +9.7 ps | +12.3 ps | sign-off `slack` |
-| Setup slack at SS, shift | >= 0 | met | +90.0 ps | sign-off `slack` |
-| Flat setup and hold across the hierarchy, SS and FF | >= 0 | | -58.8 ps setup (func, scan ports), +10.6 ps hold | flow/check_hierarchy_timing.tcl |
-| Clock insertion, core_clk pin to any flop | 650 ps | 228.4 ps (tile budget 280) | 589.8 ps, tiles included | flow/check_clock_hierarchy.tcl |
-| Clock skew over every flop | 120 ps | 37.2 ps (tile budget 40) | 67.5 ps | flow/check_clock_hierarchy.tcl |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | 0.44% | 2.41%; 2.85% over both levels | sign-off `ir`, flow/check_ir_sum.py |
+| Setup slack at SS, func | >= 0 | +22.8 ps | +9.7 ps | sign-off `slack` |
+| Hold slack at FF | >= 0 | +9.7 ps | +8.8 ps | sign-off `slack` |
+| Setup slack at SS after placement | >= -37 ps | +43.7 ps | +50.5 ps | placement stage report |
+| Flat setup and hold across the hierarchy, SS and FF | >= 0 | | +0.3 ps setup, +10.1 ps hold | flow/check_hierarchy_timing.tcl |
+| Clock insertion, core_clk pin to any flop | 650 ps | 228.4 ps (tile budget 280) | 568.8 ps, tiles included | flow/check_clock_hierarchy.tcl |
+| Clock skew over every flop | 120 ps | 37.2 ps (tile budget 40) | 88.0 ps | flow/check_clock_hierarchy.tcl |
+| Port register skew against the mean arrival | 37 ps | pass | 24.8 ps | sign-off `clocks` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | 0.44% | 2.34%; 2.78% over both levels | sign-off `ir`, flow/check_ir_sum.py |
+| Power, workload at TT | | 7.535 mW | 242.4 mW, tiles included | sign-off `power` |
 | Pass period, sustained workload | 1,452 cycles | 1,452 | 1,452 | bench `test=workload` |
 | Line and branch coverage | 90% | 99.7%, 95.8% | 99.5%, 98.8% | sign-off `coverage` |
 | Mutants caught | 85% | 30 of 30, 20 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Bench time, all runs | 40 s | 64 s | 72 s | sign-off `bench` note (missed) |
+| Bench time, all runs | 40 s | 48 s | 53 s to 68 s (machine load) | sign-off `bench` note (missed) |
 | DRC, LVS, router violations | 0 | pass, pass, 0 | pass, pass, 0 | sign-off `drc`, `lvs`, `routing` |
-| Placed cells (planned about 340,000) | | 26,206 a tile | 53,416 top, 367,888 in all | final stage reports |
+| Placed cells (planned about 340,000) | | 26,206 a tile | 49,719 top, 364,191 in all | final stage reports |
 | Utilization | 66% tile, 62% top | 60.6% | 59.4% | flow/check_utilization.py |
 | SLVT share of cells | 28% | 0% | 0%, 0% overall | flow/check_slvt.py |
 | Register file, each tile | no exceptions | 616.1 um2, read paths +170.5 ps SS, +73.6 ps hold FF | | flow/check_regfile.tcl |
 | Scan shift through every chain | pass | 2 chains pass | 32 chains pass | make tile-scan, core-scan |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | FAIL: slack only (levels open) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff run` |
 
-The SRAMs have typical-only timing views and no layout in the kit, so
+The scan ports are timed for setup in shift mode only, because no
+flip-flop reads SI while scan_en is 0 (plan, section 12.1); the scan port
+check proves this on both routed netlists. The SRAMs have typical-only timing views and no layout in the kit, so
 figures on paths through them are estimates, and their cells are empty in
 the GDS. The core's IR figures rest on the SRAM power estimates of the
 specification (5 mW and 3 mW a macro).
