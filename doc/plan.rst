@@ -437,7 +437,10 @@ commit b12195d).
 A via stack from a 0.12 um M5 strap to a 1.8 um M8 strap would leave M6 and
 M7 landing pads as tall as the M8 strap, above the 0.64 um width limit of M6,
 so these stacks are cut to five rows of vias. Each M8 to M9 crossing takes a
-4 x 4 array. The SRAM macros appear in the GDS without layout, as the kit
+4 x 4 array. The VDD rail at the top of the core is fed from below only, so
+the two top cell rows carry no logic (2.52% of drop there with cells,
+2.34% at worst without, in the sign-off runs of commits 56e215e and
+9850dd3). The SRAM macros appear in the GDS without layout, as the kit
 ships none.
 
 11 Budgets
