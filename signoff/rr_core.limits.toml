@@ -72,3 +72,12 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 1452
+
+# Outline at RTL freeze: 62% utilization, counting cells, SRAMs and tiles over
+# the core. Twelve tiles at their outline (6,800 um2 each), 17 SRAMs
+# (18,258 um2) and the top's own cells and taps (8,660 um2, with 2% more)
+# use about 108,700 um2, so the core is about 175,300 um2 and the die, with
+# its margin, 179,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 179000

@@ -22,3 +22,11 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0                     # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at RTL freeze: a 1:2 tile at 66% utilization. The routed tile holds
+# 4,235 um2 of cells and taps; with 2% more for the repair that a smaller
+# outline takes, its core is 6,545 um2 (57.2 x 114.4 um) and its die, with the
+# row and site margins, 6,800 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 6800
