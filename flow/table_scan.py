@@ -8,11 +8,14 @@ import re
 
 from check_def import CheckError
 from check_scan_ports import Netlist, Parser, index_pins, lef_directions, trace_back, trace_forward
-from table_common import TableError, grid, read_text, run, source, write
+from table_common import Tables, TableError, grid, read_text, run, source
 
 GENERATOR = "flow/table_scan.py"
 CHAINS = 32
 TILE_CHAINS = 2
+
+PREMISE = re.compile(r"^(PASS|FAIL)  (rr_tile|rr_core) (enable|inputs|outputs): (.*?)\s*$")
+PREMISES = ("enable", "inputs", "outputs")
 
 ROW = re.compile(r"^(\d+)\s+(?:(\S+)\s+)?(scan_in\[\d+\])\s+(scan_out\[\d+\])\s+(\d+)\s+(inverting|non-inverting)\s*$")
 
@@ -36,6 +39,28 @@ def read_chains(path, level):
     if not chains:
         raise TableError(f"{path} lists no chain")
     return chains
+
+
+def port_check(path):
+    """The premises of the func-mode scan exceptions, as the scan port check found them."""
+    found = {}
+    overall = None
+    for line in read_text(path, "scan port check").splitlines():
+        match = PREMISE.match(line)
+        if match:
+            found[(match.group(2), match.group(3))] = (match.group(1), match.group(4))
+        elif re.match(r"^(PASS|FAIL)  scan ports\s*$", line):
+            overall = line.split()[0]
+    rows = []
+    for level in ("rr_tile", "rr_core"):
+        for premise in PREMISES:
+            if (level, premise) not in found:
+                raise TableError(f"{path} has no {premise} verdict for {level}")
+            verdict, finding = found[(level, premise)]
+            rows.append([level, premise, finding.split(";")[0], verdict])
+    if overall is None:
+        raise TableError(f"{path} has no overall verdict")
+    return rows, overall
 
 
 def tile_ports(netlist_path, lefs):
@@ -70,9 +95,12 @@ def main():
     parser.add_argument("--core-chains", required=True)
     parser.add_argument("--core-netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--port-check", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--check-out", required=True)
     args = parser.parse_args()
 
+    check_rows, check_verdict = port_check(args.port_check)
     tile = read_chains(args.tile_chains, "rr_tile")
     core = read_chains(args.core_chains, "rr_core")
     if sorted(tile) != list(range(TILE_CHAINS)):
@@ -104,11 +132,16 @@ def main():
         rows.append([chain, f"scan_in[{chain}]", f"scan_out[{chain}]", entry["clock"], holder,
                      f"{entry['length']:,}", entry["parity"]])
 
+    tables = Tables()
     header = ["Chain", "Input", "Output", "Clock", "Flops in", "Length", "Parity"]
     note = f"The chains hold {flops:,} flip-flops in all."
-    write(args.out, GENERATOR,
-          [source(args.tile_chains), source(args.core_chains), source(args.core_netlist)],
-          grid(header, rows, align={0, 5}), note=note)
+    tables.add(args.out, GENERATOR,
+               [source(args.tile_chains), source(args.core_chains), source(args.core_netlist)],
+               grid(header, rows, align={0, 5}), note=note)
+    header = ["Level", "Premise", "Finding on the routed netlist", "Check"]
+    tables.add(args.check_out, GENERATOR, [source(args.port_check)], grid(header, check_rows),
+               note=f"Overall verdict of the check: {check_verdict}.")
+    tables.write_all()
 
 
 if __name__ == "__main__":

@@ -22,7 +22,8 @@ TABLE_LAYOUT = $(PYTHON_EXE) flow/table_layout.py --tech-lef $(TECH_LEF) \
 
 TABLE_LIBERTY = $(PYTHON_EXE) flow/table_liberty.py --slew $(LIBERTY_SLEW_PS) --load $(LIBERTY_LOAD_FF)
 
-TABLE_SCAN = $(PYTHON_EXE) flow/table_scan.py --core-netlist $(CORE_LAYOUT)/final.v $(addprefix --lef ,$(CHECK_LEFS))
+TABLE_SCAN = $(PYTHON_EXE) flow/table_scan.py --core-netlist $(CORE_LAYOUT)/final.v $(addprefix --lef ,$(CHECK_LEFS)) \
+  --port-check $(CORE_CHECKS)/scan_ports.txt
 
 TABLE_SIGNOFF = $(PYTHON_EXE) flow/table_signoff.py --tile-def $(TILE_LAYOUT)/final.def \
   --core-def $(CORE_LAYOUT)/final.def --core-limits signoff/rr_core.limits.toml --ir-limit $(IR_LIMIT_PCT)
@@ -45,7 +46,7 @@ integration-tables:
 	$(TABLE_LIBERTY) --views $(CORE_VIEWS_DIR) --inputs-out $(GENERATED)/liberty_inputs.rst \
 	  --outputs-out $(GENERATED)/liberty_outputs.rst --clocks-out $(GENERATED)/liberty_clocks.rst
 	$(TABLE_SCAN) --tile-chains $(TILE_SCAN_CHAINS) --core-chains $(CORE_SCAN_CHAINS) \
-	  --out $(GENERATED)/scan_chains.rst
+	  --out $(GENERATED)/scan_chains.rst --check-out $(GENERATED)/scan_port_check.rst
 	$(PYTHON_EXE) flow/table_regfile.py --report $(CORE_CHECKS)/regfile.txt --out $(GENERATED)/regfile.rst
 
 # ----------------------------------------------------------------------------
@@ -82,7 +83,8 @@ integration-tables-bad:
 	$(call expect_failure,clock,$(PYTHON_EXE) flow/table_clock.py --report $(TABLES_BAD)/clock_hierarchy.txt \
 	  --out $(TABLES_BAD)/clock.rst)
 	$(call expect_failure,scan,$(TABLE_SCAN) --tile-chains $(TILE_SCAN_CHAINS) \
-	  --core-chains $(TABLES_BAD)/scan_chains.txt --out $(TABLES_BAD)/scan.rst)
+	  --core-chains $(TABLES_BAD)/scan_chains.txt --out $(TABLES_BAD)/scan.rst \
+	  --check-out $(TABLES_BAD)/scan_check.rst)
 	$(call expect_failure,liberty,$(TABLE_LIBERTY) --views $(TABLES_BAD)/views \
 	  --inputs-out $(TABLES_BAD)/liberty_inputs.rst --outputs-out $(TABLES_BAD)/liberty_outputs.rst \
 	  --clocks-out $(TABLES_BAD)/liberty_clocks.rst)
