@@ -248,6 +248,10 @@ ring. The top places each band row that a tile needs in ``L + 10``
 consecutive entries (modulo 64), and the tap carries the read base. Lane
 ``j`` reads entry ``(tap_base + j) mod 64``.
 
+The cell area and the worst read-path slack of the register file, setup at
+SS and hold at FF, are found in each of the twelve tile instances on the
+routed top. They are given in the Daroca-RR integration notes, section 9.
+
 7.3 Pipeline
 ------------
 

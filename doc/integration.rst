@@ -1,0 +1,385 @@
+.. ==========================================================================
+.. integration.rst : Daroca-RR chip integration notes
+.. ==========================================================================
+
+=================================
+Daroca-RR integration notes
+=================================
+
+1 Design
+========
+
+``rr_core`` is the reference render core of the inspection ASIC, built in
+ASAP7 for 1.35 GHz at the slow corner. It is handed over as a hard block
+with its own power grid, clock trees, scan chains and timing views. Inside
+it twelve hardened tiles ``rr_tile`` stand in an array of four columns by
+three rows, with 17 SRAM macros of the kit around them. The chip places the
+block, feeds its grid from bumps over it, balances core_clk with the
+rasterizer and comparator partitions, and connects the mask input, the
+output stream, the AHB-Lite slave and the scan ports.
+
+The ports and their function are given in the Daroca-RR interface
+specification, section 1, and the function of the core in the Daroca-RR
+specification. This document gives what the chip needs to place, connect,
+time and power the block. Every figure measured on the layout stands in a
+generated table, which names the build files and the sign-off run that it
+was made from (section 11).
+
+2 Outline and layers
+====================
+
+2.1 Outline
+-----------
+
+Both levels are rectangular blocks. The outline of each, its row area and
+the number of hard blocks inside it are given below. The tile is placed
+only inside the core and is listed for reference.
+
+.. include:: generated/outline.rst
+
+2.2 Layers
+----------
+
+The core routes its signals on M1 to M7 and its power grid on M8 and M9
+(Daroca-RR specification, sections 10.2 and 10.3). The tile uses M1 to M6.
+The table gives the routed wire on each layer, read from the final DEF of
+each level, and the blockage that the core's abstract sets on it.
+
+.. include:: generated/layers.rst
+
+The abstract blocks every layer up to M9 over the whole outline, so chip
+signals and the chip's own grid must be routed around the block. Only the
+layers above M9 stay free. The bumps land on the core's M9 straps directly
+(section 4.2).
+
+3 Pins
+======
+
+Signal pins stand on the edges of the outline, one shape a pin. They are
+grouped by interface below, with their edge and layer. Coordinates are in
+the block's own frame, with the origin at the lower-left corner of the
+outline.
+
+.. include:: generated/pins.rst
+
+Every signal pin of ``rr_core`` with its position is listed in appendix A.
+Unused inputs must not float. ``htrans[0]`` is not read, because the slave
+decodes ``htrans[1]`` alone, but it has a pin and must be driven.
+
+4 Power
+=======
+
+4.1 Supply pins
+---------------
+
+The block has one supply, VDD, and one ground, VSS. Their pins are the M9
+straps of the grid, VDD and VSS alternating, and the tile's pins are its M6
+straps, which the core's M7 straps join (Daroca-RR specification, section
+10.3). Both are given below.
+
+.. include:: generated/supply_pins.rst
+
+4.2 Bumps
+---------
+
+The grid is built for flip-chip bumps on a checkerboard of nine columns by
+nine rows centred on the outline, VDD where the row and column numbers add
+up to an even number (Daroca-RR specification, section 10.3). Every pad must
+cover at least two M9 straps of its own net. The sign-off IR analysis feeds
+each such strap at three points under its pad. These feed points are
+generated from the grid and are checked against it by ``make
+bump-sources-check``. The bump pattern and the feed points that the
+analysis used are given below.
+
+.. include:: generated/bumps.rst
+
+A bump pattern with another pitch or fewer pads invalidates the IR figures
+of section 4.3, and the analysis must be run again with its feed points.
+
+4.3 IR drop
+-----------
+
+The static IR drop limit of 3% is shared between the levels: 0.5% inside a
+tile and 2.5% in the top (Daroca-RR specification, section 11). The drop at
+the bumps and in the package is not included and must be budgeted by the
+chip. The drops found by the sign-off runs are given below. The last row adds
+the worse net of each level, because a tile's drop adds to the drop at its
+supply pins.
+
+.. include:: generated/ir_drop.rst
+
+4.4 Power
+---------
+
+The power of the block was found at TT on the workload run of the
+testbench, which renders passes back to back at full rate with core_clk at
+0.74 ns and hclk at 2 ns. Each tile is counted with the power of its own
+run. The SRAMs have no power figures of their own beyond their Liberty
+models, so the sign-off configuration adds the estimates of the Daroca-RR
+specification, section 11, given in the last rows. The total and the IR
+drop of section 4.3 rest on these estimates.
+
+.. include:: generated/power.rst
+
+Glitch power is not included, because the activity comes from a simulation
+without cell delays.
+
+5 Clocks
+========
+
+5.1 core_clk
+------------
+
+Inside the block the tree of core_clk is balanced over the twelve tile
+clock pins. The top's own registers and the SRAM clock pins hang on a
+register tree that is delayed to match a tile pin's latency plus the tile's
+internal latency, so that every flip-flop of the block sees about the same
+insertion. The insertion from the
+core_clk pin to the earliest and latest flip-flop, measured on the routed
+top with every tile's parasitics, is given below with the skew over all
+flip-flops and the limits of the Daroca-RR specification, section 11.
+
+.. include:: generated/clock_insertion.rst
+
+The rasterizer and comparator partitions share core_clk with the block.
+The port budgets of section 6 count from the mean clock arrival at the
+block's registers, which the table below gives. A partition whose port
+registers are clocked at that latency meets the budgets as stated. An
+earlier or later clock at the partner shifts the budget by the difference.
+
+.. include:: generated/clock_arrival.rst
+
+The Liberty views carry the same tree as clock tree path arcs on the clock
+pins, so a chip-level timer sees the insertion without the block's netlist.
+Their figures, with the pin capacitance and the minimum period, are given
+below.
+
+.. include:: generated/liberty_clocks.rst
+
+5.2 hclk
+--------
+
+hclk is the AHB-Lite clock of the fabric, 2.0 ns in func mode. It is
+asynchronous to core_clk. Inside the block the only paths between the two
+clocks cross a four-phase handshake with held data, bounded to 700 ps
+without clock latency. The chip must treat the clocks as asynchronous
+(no timing between them beyond the block's own bounds), and hclk needs no
+balancing with core_clk. Its tree serves only the AHB slave and the hclk
+side of the crossing, and its latency is in the table above.
+
+6 Port timing
+=============
+
+6.1 Budgets
+-----------
+
+Each port may take the share of its cycle given below outside the block,
+counted from the mean clock arrival at the block's registers (section 5.1).
+For an input it is the latest arrival after that clock edge. For an output
+it is the time that the chip's logic takes from the pin to its register
+before the next edge. The minimum delays are 0 both ways, so an input must
+not change before that clock edge, and the chip must not need an output to
+be held beyond it.
+
+==========================  ========  =============  ============  ===========
+Ports                       Clock     func (ps)      shift (ps)    Source
+==========================  ========  =============  ============  ===========
+``mask_*``, each way        core_clk  300            3,000         budget
+``out_*``, each way         core_clk  370            3,000         budget
+``h*`` and hresetn          hclk      900            3,000         budget
+scan_en, chains 0 to 29     core_clk  222.2          3,000         tester 30%
+chains 30 and 31            hclk      600            3,000         tester 30%
+==========================  ========  =============  ============  ===========
+
+The shift figures are 30% of the 10 ns tester period. hresetn is also
+synchronized into core_clk, and that path is bounded to its 900 ps budget
+plus the 700 ps crossing bound. core_rst_n is asynchronous. It is bounded to
+740 ps from the pin to the first stages of its two synchronizers, and has no
+hold check.
+
+In func mode the setup paths from ``scan_in`` and to ``scan_out`` are false
+(section 8.3), and their hold checks stay.
+
+6.2 Figures of the Liberty views
+--------------------------------
+
+The Liberty views give the block's port timing as seen at its pins. They are
+written from the func constraints with scan_en left free, so they hold the
+arcs of both modes, with the func-mode exceptions. For the inputs they give
+setup and hold constraints against the clock pin. The worst of each
+interface is given below. A negative setup means that the data may arrive
+after the clock edge at the pin, because the block's clock insertion delays
+the capture. A hold constraint far above zero means the same insertion
+requires the data to stay stable well after the edge at the pin. Both are
+met when the partner's clock is balanced to the block as section 5.1
+describes.
+
+.. include:: generated/liberty_inputs.rst
+
+The AHB-Lite row in core_clk is the path of hresetn into its core_clk
+synchronizer. The scan interface has no setup arc from ``scan_in`` in these
+views, so its setup figure is that of scan_en. core_rst_n carries no hold
+arc.
+
+For the outputs they give the clock-to-output delay from the clock pin. The
+latest and the earliest of each interface are given below.
+
+.. include:: generated/liberty_outputs.rst
+
+7 Resets
+========
+
+Both resets are active low and every reset inside the block is synchronous,
+so both clocks must run while a reset is low. core_rst_n resets the render
+logic, the register block, the core side of the clock crossing and, through
+a pipeline of three stages, the tiles. It may be asserted at any time and
+is synchronized into both clocks. hresetn resets the hclk side of the slave.
+It must be asserted and released on an hclk edge, meeting the AHB-Lite
+budget of section 6.1.
+
+At power-up both resets are asserted together. Each must be held low for at
+least 8 cycles of core_clk and 8 cycles of hclk. They can be released in
+either order. After core_rst_n rises, an AHB access that is not IDLE or BUSY
+gets ERROR until the third hclk edge, ``mask_ready`` and ``out_valid`` stay
+0 until at least the third core_clk edge, and the settings hold their reset
+values. The kernel grid and the weight map are not cleared by either reset.
+
+A reset of one domain alone is allowed. A core reset alone stops a run,
+empties both mask buffers and both result slots, and drops the rest of a
+strip that was being sent, while the hclk side keeps running. A fabric reset
+alone abandons the AHB transfer in its data phase and leaves rendering, the
+streams and the settings untouched. The exact windows, the outcome of
+accesses in flight and the latencies are given in the Daroca-RR interface
+specification, section 6.
+
+8 Scan
+======
+
+8.1 Chains
+----------
+
+Scan is full and mux-D. The block has 32 chains, each with its own input
+and output port. Chains 0 to 23 are the tiles' chains (tile ``t``, chain
+``h`` on port ``2t + h``), chains 24 to 29 are the top's core_clk chains and
+chains 30 and 31 its hclk chains. No chain mixes clocks. The chains as
+stitched, with the tile each one passes through, are given below. The tile
+chains are read from the tile's own report and their ports are traced
+through the routed netlist of the top.
+
+.. include:: generated/scan_chains.rst
+
+A chain marked inverting delivers the complement of the shifted data at its
+output.
+
+8.2 Modes and scan_en
+---------------------
+
+scan_en is static in each mode, and the constraints of each mode set it as
+a constant. In func mode it is 0 and must be held at 0 by the chip's test
+controller. In shift mode it is 1 and both clocks run at 10 ns from the
+tester. scan_en reaches every scan flip-flop and the test enable of every
+clock gate through buffers alone, and it is not registered at the tile
+pins.
+
+8.3 Scan ports in func mode
+---------------------------
+
+In func mode scan_en is 0, so every scan flip-flop takes its D input and no
+value on ``scan_in`` reaches a register, and ``scan_out`` carries only chain
+data that nothing reads. The top's constraints therefore declare the setup
+paths from ``scan_in`` and to ``scan_out`` false in func mode, and keep the
+hold checks in both modes and the setup checks in shift mode (Daroca-RR
+specification, section 12.1). The chip may leave ``scan_out`` open and tie
+or drive ``scan_in`` freely in func mode.
+
+The exception rests on three premises that the scan port check (``make
+scan-ports``) proves on the routed netlists of both levels: every SE pin
+carries scan_en through buffers alone, every load reached from a ``scan_in``
+port is an SI pin or a tile's scan_in pin, and every ``scan_out`` port is
+driven through buffers by a scan flip-flop or a tile's scan_out pin. Its
+findings on the current layouts are given below.
+
+.. include:: generated/scan_port_check.rst
+
+9 Register file
+===============
+
+Each tile reads its pixels from a register file built from flip-flops and
+standard cells, with no latches and no timing exceptions on its read paths
+(Daroca-RR specification, section 7.2). Its cell area and its worst
+read-path slack at SS and FF were found in every one of the twelve tile
+instances, on a flat run of the routed top with every tile's netlist and
+parasitics. The setup slack at SS and the hold slack at FF are the figures
+that the specification requires. The others are given for completeness.
+
+.. include:: generated/regfile.rst
+
+10 Views
+========
+
+10.1 Views handed over
+----------------------
+
+The block is handed over with the views below. ``make handoff`` builds them
+from the final routed database and reads each one back once in a fresh
+session of the timer or the layout viewer, so that a view that cannot be
+read fails the target.
+
+=============  =====================  =================================================
+View           Corners or modes       Content
+=============  =====================  =================================================
+GDS            one                    the block with the tiles' GDS merged in, SRAM
+                                      cells empty
+LEF            one                    abstract with pins, supply pins and blockages
+Liberty        SS, TT, FF             timing model of the routed block, extracted
+                                      parasitics of its corner
+Netlist        one                    routed netlist without physical cells
+SPEF           SS, TT, FF             parasitics of the routed top, one a corner
+SDC            func, shift            constraints of each mode
+=============  =====================  =================================================
+
+The corners are those of the kit: SS at 0.63 V and 100 C, TT at 0.70 V and
+25 C, FF at 0.77 V and 0 C.
+
+10.2 Estimates
+--------------
+
+Some figures of the views rest on estimates, because the kit ships the SRAM
+macros with timing at the typical corner only and without layout.
+
+* Paths through an SRAM are timed with its typical figures at every corner,
+  derated by 10% each way in the constraints. Their slack at SS and FF is
+  an estimate.
+* The SRAM cells are empty in the GDS. Their layout must be supplied at
+  chip level, and DRC and LVS inside them are not checked here.
+* The SRAM power is an estimate (section 4.4), and so are the total power
+  and the IR drop.
+
+11 Making the tables again
+==========================
+
+The tables of this document are generated by the scripts in ``flow/``
+named in each table, from the final layouts, views, checks and sign-off
+reports of the current build. After a change to either layout they are made
+again with
+
+    make integration-tables
+
+which reads the sign-off reports given by ``TILE_SIGNOFF_REPORT`` and
+``CORE_SIGNOFF_REPORT`` (``build/signoff/rr_tile/report.json`` and
+``build/signoff/rr_core/report.json`` by default). The sign-off figures are
+taken only from a report whose layout has the checksum of the current
+final DEF, so the sign-off must be run on the new layout first. The Liberty
+tables are read at a 40 ps transition on the clock and data pins and the
+5 fF load of the constraints (``LIBERTY_SLEW_PS``, ``LIBERTY_LOAD_FF``). A
+missing input or figure fails its generator, which then leaves its tables
+as they were. ``make integration-tables-bad`` runs every generator once on
+a broken copy of one input and passes only when each of them fails.
+
+Appendix A Pin list
+===================
+
+The signal pins of ``rr_core`` are listed below, with the centre of each
+pin shape.
+
+.. include:: generated/core_pin_list.rst

@@ -8,7 +8,10 @@ built in ASAP7 for 1.35 GHz as a top level `rr_core` with twelve hardened
 tiles `rr_tile` of 8 lanes and 17 SRAM macros. The specification is
 [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst), and
 the review findings and their fixes are in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). What chip integration needs
+(outline, pins, power, clocks, port timing, resets, scan and views) is in
+[doc/integration.rst](doc/integration.rst), whose tables `make
+integration-tables` makes from the current layouts and sign-off reports.
 
 <img src="doc/images/rr_core_routed.png" alt="rr_core after routing" width="360">
 
