@@ -31,16 +31,18 @@ TABLE_SIGNOFF = $(PYTHON_EXE) flow/table_signoff.py --tile-def $(TILE_LAYOUT)/fi
 # ----------------------------------------------------------------------------
 # Tables from the current build
 # ----------------------------------------------------------------------------
+# The sign-off reports go first, because they are the input most often
+# missing or older than the layout.
 .PHONY: integration-tables integration-tables-bad
 integration-tables:
 	@mkdir -p $(GENERATED)
+	$(TABLE_SIGNOFF) --tile-report $(TILE_SIGNOFF_REPORT) --core-report $(CORE_SIGNOFF_REPORT) \
+	  --power-out $(GENERATED)/power.rst --ir-out $(GENERATED)/ir_drop.rst \
+	  --arrival-out $(GENERATED)/clock_arrival.rst
 	$(TABLE_LAYOUT) --bumps $(BUMP_SOURCES) \
 	  --outline-out $(GENERATED)/outline.rst --layers-out $(GENERATED)/layers.rst \
 	  --pins-out $(GENERATED)/pins.rst --pin-list-out $(GENERATED)/core_pin_list.rst \
 	  --supply-out $(GENERATED)/supply_pins.rst --bumps-out $(GENERATED)/bumps.rst
-	$(TABLE_SIGNOFF) --tile-report $(TILE_SIGNOFF_REPORT) --core-report $(CORE_SIGNOFF_REPORT) \
-	  --power-out $(GENERATED)/power.rst --ir-out $(GENERATED)/ir_drop.rst \
-	  --arrival-out $(GENERATED)/clock_arrival.rst
 	$(PYTHON_EXE) flow/table_clock.py --report $(CORE_CHECKS)/clock_hierarchy.txt \
 	  --out $(GENERATED)/clock_insertion.rst
 	$(TABLE_LIBERTY) --views $(CORE_VIEWS_DIR) --inputs-out $(GENERATED)/liberty_inputs.rst \
