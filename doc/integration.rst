@@ -63,8 +63,9 @@ outline.
 .. include:: generated/pins.rst
 
 Every signal pin of ``rr_core`` with its position is listed in appendix A.
-Unused inputs must not float. ``htrans[0]`` is not read, because the slave
-decodes ``htrans[1]`` alone, but it has a pin and must be driven.
+Every input must be driven. ``htrans[0]`` is not read, because the slave
+decodes ``htrans[1]`` alone, and it carries no timing arc, but it must not
+float either.
 
 4 Power
 =======
@@ -83,8 +84,9 @@ straps, which the core's M7 straps join (Daroca-RR specification, section
 ---------
 
 The grid is built for flip-chip bumps on a checkerboard of nine columns by
-nine rows centred on the outline, VDD where the row and column numbers add
-up to an even number (Daroca-RR specification, section 10.3). Every pad must
+nine rows centred on the outline, VDD where the row and column numbers,
+counted from the lower-left bump, add up to an even number (Daroca-RR
+specification, section 10.3). Every pad must
 cover at least two M9 straps of its own net. The sign-off IR analysis feeds
 each such strap at three points under its pad. These feed points are
 generated from the grid and are checked against it by ``make
@@ -134,10 +136,10 @@ Inside the block the tree of core_clk is balanced over the twelve tile
 clock pins. The top's own registers and the SRAM clock pins hang on a
 register tree that is delayed to match a tile pin's latency plus the tile's
 internal latency, so that every flip-flop of the block sees about the same
-insertion. The insertion from the
-core_clk pin to the earliest and latest flip-flop, measured on the routed
-top with every tile's parasitics, is given below with the skew over all
-flip-flops and the limits of the Daroca-RR specification, section 11.
+insertion. The insertion from the core_clk pin to the earliest and latest
+flip-flop, measured on the routed top with every tile's parasitics, is given
+below with the skew over all flip-flops and the limits of the Daroca-RR
+specification, section 11.
 
 .. include:: generated/clock_insertion.rst
 
@@ -238,8 +240,9 @@ It must be asserted and released on an hclk edge, meeting the AHB-Lite
 budget of section 6.1.
 
 At power-up both resets are asserted together. Each must be held low for at
-least 8 cycles of core_clk and 8 cycles of hclk. They can be released in
-either order. After core_rst_n rises, an AHB access that is not IDLE or BUSY
+least 8 cycles of core_clk and 8 cycles of hclk. Because the effect of each
+reset alone is defined, they can be released in either order. After
+core_rst_n rises, an AHB access that is not IDLE or BUSY
 gets ERROR until the third hclk edge, ``mask_ready`` and ``out_valid`` stay
 0 until at least the third core_clk edge, and the settings hold their reset
 values. The kernel grid and the weight map are not cleared by either reset.
