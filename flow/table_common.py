@@ -20,7 +20,7 @@ def fail(generator, message):
 
 
 def run(generator, main):
-    """Runs a generator; a missing or unreadable figure fails it and writes nothing."""
+    """Runs a generator. A missing or unreadable figure fails it before any table is written."""
     try:
         main()
     except TableError as error:
@@ -57,7 +57,7 @@ def sha256(path):
 
 
 def shown_path(path):
-    """The path as the project names it: below the checkout's build/ where it lies there."""
+    """The path from the checkout, or from the build folder when it lies outside."""
     relative = os.path.relpath(os.path.abspath(path))
     if not relative.startswith(".."):
         return relative
@@ -137,12 +137,6 @@ def write(out, generator, sources, body, note=None):
     with open(out + ".tmp", "w") as handle:
         handle.write(text)
     os.replace(out + ".tmp", out)
-
-
-def number(value, digits=1):
-    if not isinstance(value, (int, float)):
-        raise TableError(f"figure {value!r} is not a number")
-    return f"{value:,.{digits}f}"
 
 
 class Tables:

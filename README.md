@@ -96,8 +96,8 @@ listed in [tools/README.rst](tools/README.rst).
 | model/ | bit-exact reference model and test-case generator |
 | tests/cases/ | generated test cases |
 | constraints/ | SDC of both levels, both modes |
-| flow/ | layout scripts, one a stage, and the project's checks |
+| flow/ | layout scripts, one a stage, the project's checks, and the generators of the integration tables |
 | signoff/, designs/, design.json | sign-off configuration, locked limits, open items |
 | runs/ | run table and run records |
-| doc/ | specification, interface, review table, pictures |
+| doc/ | specification, interface, review table, integration notes and their generated tables, pictures |
 | tools/ | tool-specific make includes, synthesis script, hooks |
