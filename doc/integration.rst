@@ -153,8 +153,12 @@ earlier or later clock at the partner shifts the budget by the difference.
 
 The Liberty views carry the same tree as clock tree path arcs on the clock
 pins, so a chip-level timer sees the insertion without the block's netlist.
-Their figures, with the pin capacitance and the minimum period, are given
-below.
+Their rising paths, with the pin capacitance and the minimum period, are
+given below. They differ from the clock check above, which takes the late
+arrival at every flip-flop with the derates of the constraints, while the
+views give the earliest and latest path of the model at one clock
+transition. Chip timing uses the views, and the check gives the spread over
+the flip-flops.
 
 .. include:: generated/liberty_clocks.rst
 

@@ -179,10 +179,13 @@ def corner_figures(path, point):
         if name in CLOCKS:
             for arc in pin.find("timing"):
                 kind = arc.attributes.get("timing_type")
+                # Every register and SRAM takes the rising edge, so only the
+                # rising tree path counts.
                 if kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                    value = max(evaluate(table, templates, point, path)
-                                for table in arc.groups if table.kind in ("cell_rise", "cell_fall"))
-                    clocks[(name, kind)] = value
+                    rising = [table for table in arc.groups if table.kind == "cell_rise"]
+                    if len(rising) != 1:
+                        raise TableError(f"{path}: {name} {kind} has {len(rising)} rising tables")
+                    clocks[(name, kind)] = evaluate(rising[0], templates, point, path)
                 elif kind == "minimum_period":
                     clocks[(name, kind)] = max(evaluate(table, templates, point, path) for table in arc.groups)
             clocks[(name, "capacitance")] = float(pin.attributes["capacitance"])
@@ -293,9 +296,10 @@ def main():
             row += [f"{results[corner][1][(clock, kind)]:.1f}" for corner, _ in CORNERS]
         row.append(f"{results['slow'][1][(clock, 'minimum_period')]:.1f}")
         rows.append(row)
-    header = ["Clock", "Pin cap. (fF)"] + [f"Min tree {name}" for _, name in CORNERS] + \
+    header = ["Clock", "Capacitance (fF)"] + [f"Min tree {name}" for _, name in CORNERS] + \
              [f"Max tree {name}" for _, name in CORNERS] + ["Min period SS"]
-    note = f"Clock tree paths and period in ps, at {args.slew:g} ps of clock transition."
+    note = (f"Rising clock tree paths and the minimum period in ps, at {args.slew:g} ps of clock "
+            f"transition.")
     tables.add(args.clocks_out, GENERATOR, sources, grid(header, rows, align=set(range(1, 9))), note=note)
 
 
