@@ -116,10 +116,11 @@ supply pins.
 The power of the block was found at TT on the workload run of the
 testbench, which renders passes back to back at full rate with core_clk at
 0.74 ns and hclk at 2 ns. Each tile is counted with the power of its own
-run. The SRAMs have no power figures of their own beyond their Liberty
-models, so the sign-off configuration adds the estimates of the Daroca-RR
-specification, section 11, given in the last rows. The total and the IR
-drop of section 4.3 rest on these estimates.
+run. To the power that the SRAMs' Liberty models give, the sign-off
+configuration adds the estimates of the Daroca-RR specification, section 11,
+given in the last rows. The macro figure therefore holds the tiles, the
+SRAMs' Liberty power and these estimates, and the total and the IR drop of
+section 4.3 rest on them.
 
 .. include:: generated/power.rst
 
