@@ -193,7 +193,7 @@ Ports                       Clock     func (ps)      shift (ps)    Source
 ==========================  ========  =============  ============  ===========
 ``mask_*``, each way        core_clk  300            3,000         budget
 ``out_*``, each way         core_clk  370            3,000         budget
-``h*`` and hresetn          hclk      900            3,000         budget
+AHB-Lite, hresetn included  hclk      900            3,000         budget
 scan_en, chains 0 to 29     core_clk  222.2          3,000         tester 30%
 chains 30 and 31            hclk      600            3,000         tester 30%
 ==========================  ========  =============  ============  ===========
