@@ -96,7 +96,7 @@ set cell_area [scan_mapped_area [$block getInsts]]
 # Outline
 # ----------------------------------------------------------------------------
 set core_area  [expr {$cell_area * $growth_allowance / $target_utilization}]
-set steps      [expr {int(ceil(sqrt($core_area / 2.0) / $core_step))}]
+set steps      [expr {int(floor(sqrt($core_area / 2.0) / $core_step))}]
 set core_width [expr {$steps * $core_step}]
 set core_height [expr {2 * $core_width}]
 

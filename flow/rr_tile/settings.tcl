@@ -27,11 +27,13 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is sized from the scan-mapped cell area times 1.2 for the clock
-# tree and repair, at 66%. Its width is a whole number of 0.27 um steps, so
-# that both edges fall on the site and row grids at exactly 1:2.
+# The core is sized from the scan-mapped cell area times its growth to the
+# routed tile, at 66%. The routed tile holds 1.09 times the scan-mapped area
+# (4,185 of 3,839 um2 at this outline). Its width is a whole number of
+# 0.27 um steps, rounded down, so that both edges fall on the site and row
+# grids at exactly 1:2 and the die stays within its area goal.
 set target_utilization  0.66
-set growth_allowance    1.2
+set growth_allowance    1.09
 set core_step           0.27
 set core_margin_x       0.54
 set core_margin_y       1.08
@@ -44,7 +46,7 @@ set core_margin_y       1.08
 set regfile_prefix      u_regfile.
 set lane_prefix         {g_lane[%d].}
 set shared_prefix       u_shared_unit.
-set regfile_span        {0.06 0.66}
+set regfile_span        {0.05 0.66}
 set regfile_density     0.58
 set lane_density        0.78
 set shared_density      0.76
@@ -108,8 +110,11 @@ set clock_gate_master       ICGx4_ASAP7_75t_L
 set clock_wire_layer        M5
 set clock_buffers           BUFx12_ASAP7_75t_L
 set clock_root_buffer       BUFx12_ASAP7_75t_L
-set clock_cluster_size      24
-set clock_cluster_diameter  20
+# Clusters of 32 flops keep the tree at five levels. At 24 the tree builder
+# added a sixth on this outline, 30 ps later at every flop, and the balance
+# then left 29 ps of skew that routing widened past the 40 ps limit.
+set clock_cluster_size      32
+set clock_cluster_diameter  40
 set clock_skew_aim          30
 set clock_delay_cells       {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set balance_aim             25
