@@ -68,7 +68,7 @@ one run share the memory contents that they load.
    * - R9
      - low
      - East-west buses cannot cross the tile columns on M7.
-     - The distribution sits in a band north of the array; columns are fed down their west channel.
+     - The columns are fed from register stages in a strip north of the array, each down its west channel, and return results up the channel east of it.
      - global route of the top (not run yet)
    * - R10
      - high
@@ -83,8 +83,8 @@ one run share the memory contents that they load.
    * - R12
      - medium
      - The outlines leave no room for the tree and repair.
-     - Tile sized from the scan-mapped area times 1.2 at 66%; die derived again at 62%.
-     - utilization figures of the floorplan check at placement
+     - Tile sized from the scan-mapped area times its measured growth to the routed stage at 66%; the top's die derived from its utilization at 62%, with the growth of its own cells.
+     - utilization figures of the floorplan check at placement, and the utilization check on the routed levels (within one point of the plan)
    * - R13
      - low
      - SRAM hold buffers were left out of the top's cell budget.

@@ -377,8 +377,8 @@ cells behind a wrapper, with their test enable on scan_en.
 
 The tile is a 1:2 rectangle (width to height) at 66% utilization, routed on
 M1 to M6 with its supply pins on M6. Its size is derived from the
-scan-mapped cell area of the trial synthesis times 1.2 for the clock tree and
-repair, at 66% (section 13). The input registers sit at the middle of the
+scan-mapped cell area times its growth to the routed tile, at 66%
+(section 13.1). The input registers sit at the middle of the
 west edge, the register file at the centre with half the lanes above and half
 below, and the shared unit at the middle of the east edge beside the result
 pins. The register file region gets a lower placement density. Inputs are on
@@ -390,16 +390,27 @@ the west edge.
 
 The top is routed on M1 to M7, with its power grid on M8 and M9, at 62%
 utilization counted as standard cells, macros and tiles over the core area.
+The floorplan follows the data flow from west to east. Mask beats and the
+AHB-Lite bus enter at the west edge, where the host strip holds the AHB
+slave, the clock-domain crossing and the band writer's input side. The 17
+SRAMs stand in three columns east of it, stacked from the south edge: the
+kernel grid and the weight map at the south, and the mask band above them,
+nearest the north strip from which the tile columns are fed. The first
+column faces east and the second west across the kernel channel, where the
+kernel fetch, the register block and the band writer sit. The third stands
+flush behind the second and faces the approach to the array, which holds the
+pixel distribution and the parameter broadcast.
+
 The tiles form an array of 4 columns by 3 rows in one orientation, with plain
-channels of at most 10 um between them. North of the array a band holds the
-eight mask-band macros in a row with their pins facing the logic, the
-sequencer and the pixel distribution, and a register stage at the head of
-each vertical channel. Each tile column is fed down the channel to its west
-and returns results up the channel to its east. The kernel grid and weight
-map stand in three columns in the west region, with the AHB, CDC and mask
-input logic at the west edge. The output unit sits at the north-east corner
-beside the output pins. Macro columns face their pins to a logic channel and
-stand flush with a neighbour or the core edge.
+channels of at most 10 um between them, east of the approach. Each tile
+column is fed down the channel to its west from a register stage at the
+channel's head, in the strip north of the array, and returns results up the
+channel to its east to a second stage there. The output unit sits at the
+north-east corner beside the output pins. Macro columns face their pins to a
+logic channel and stand flush with a neighbour or the core edge. Stacked
+macros stand one row pair (2.16 um) apart under a placement blockage,
+because the top signal pin of each reaches within 0.05 um of the macro's
+edge, and the router shorted it to the macro above when they were flush.
 
 =========================  =========================  =====
 Interface                  Ports                      Side
@@ -415,8 +426,10 @@ Scan                       scan_en, ``scan_*``        south
 10.3 Power grid
 ---------------
 
-The core is fed by flip-chip bumps on a 50 um checkerboard, nine columns by
-nine rows centred on the die, VDD and VSS alternating, each with a 16 um pad.
+The core is fed by flip-chip bumps on a 50 um checkerboard centred on the
+die, VDD and VSS alternating, each with a 16 um pad. The array holds as many
+columns and rows as fit with every pad on the die, nine by eight on the
+current die.
 The top's grid is built from the layers below.
 
 ======  ========  ========  ==================================================
@@ -466,6 +479,11 @@ The top's clock tree is balanced over the 12 tile clock pins. The top's own
 registers and the SRAM clock pins hang on the register tree and are delayed
 to match a tile pin's latency plus the tile's internal latency. The split of
 the 650 ps limit leaves 50 ps of margin.
+
+The layout flow repairs setup at the top to a margin of 25 ps, because
+sign-off's extraction read the column feeds in the channels up to 23 ps
+slower than the flow's own (sign-off run on the layout of commit 56e215e).
+The tile keeps 10 ps of setup and hold margin.
 
 Port budgets at the top count from the mean clock arrival at the registers:
 300 ps each way on the mask interface, 370 ps on the output interface and
@@ -521,35 +539,47 @@ L      Tile cells   Flops   Twelve tiles and the top (22,885 cells)
 10     26,221       5,944   337,537
 =====  ===========  ======  ===========================================
 
-The tile grows by about 15% from synthesis to its routed layout (26,206
-cells at L = 8) and the top by about 75% (scan, long-wire buffers and hold
-buffers at the SRAM inputs). At L = 8 the core therefore holds about 320,000
-cells at placement and about 360,000 after routing, which brackets 340,000.
-L = 7 would come nearer after routing, but it delivers 84 pixels every 1,452
-cycles, below the 96 that the core must deliver, and L = 9 moves both counts
-further above 340,000. L = 8 is the only value that meets the throughput and
-comes nearest the cell count.
+The tile grows by about 14% in cells from synthesis to its routed layout
+and the top by about 75% (scan, long-wire buffers and hold buffers at the
+SRAM inputs). The design's size at L = 8 is therefore about 360,000 routed
+cells: 12 tiles of about 26,000 and a top of about 50,000, rather than the
+340,000 first estimated. L = 7 would come nearer that estimate, but it
+delivers 84 pixels every 1,452 cycles, below the 96 that the core must
+deliver, and L = 9 moves further above it. L = 8 is the only value that
+meets the throughput and comes nearest the estimate.
 
 13.1 Tile outline
 -----------------
 
-The scan-mapped cell area of the tile is 3,839 um2. Times 1.2 for the clock
-tree and repair, at 66%, this gives a core of 6,981 um2, which is laid out
-at 1:2 as 59.13 x 118.26 um on the site grid, in a die of 60.21 x 120.42 um.
-The register file is fenced in the middle at 58% density, lanes 0 to 3 above
-it and lanes 4 to 7 below at 78%, and the shared unit at the middle of the
-east edge at 76%.
+The tile's core is derived from its cell area at the routed stage. The
+scan-mapped cell area of the tile is 3,839 um2, and the routed tile holds
+1.09 times that (4,185 um2 of cells and taps). At 66% this gives a core of
+6,340 um2, which is laid out at 1:2 on the site grid, rounded down to
+56.16 x 112.32 um, in a die of 57.24 x 114.48 um (6,553 um2). The register
+file is fenced in the middle at 58% density, lanes 0 to 3 above it and
+lanes 4 to 7 below at 78%, and the shared unit at the middle of the east
+edge at 76%. These densities count the growth too, so they are the routed
+densities of the fences.
 
 13.2 Die
 --------
 
-The die is 421.36 x 464.40 um. Its width is set by the kernel-grid columns
-(3 x 16.72 um with their 14 um logic channels) and the tile array (4 x
-60.21 um with three channels of 10 um), its height by the tile array (3 x
-120.42 um with two channels) and the mask-band row (42 um) with the logic
-band beneath it. At placement the cells, macros and tiles fill 58.9% of the
-core, below the planned 62%, because the array and the macro rows set the
-outline.
+The top's core is derived from its utilization. The routed top held 1.63
+times its scan-mapped cell area (8,660 of 5,333 um2), and 2% more is kept
+for the repair that a smaller outline takes. With the twelve tiles
+(6,553 um2 each) and the 17 SRAMs (18,258 um2), 62% gives a core of about
+174,000 um2. Its height is the taller of two stacks: the tile array with its
+8 um south margin and a 40 um north strip, and the macro columns (three
+kernel-grid or weight-map macros and three band macros with their gaps,
+388.8 um). The array stack is the taller, at 412.56 um in rows. The north
+strip holds the channel-head stages and the output unit, which needs the
+depth: at 26 um the output unit filled the strip above the third column,
+and detailed routing there did not converge. The width
+follows from the area, at 413.48 um, and the west region takes what the
+array and a 24 um east margin leave. Its host strip, kernel channel and
+approach start at 16, 20 and 20 um and share the remaining width in
+proportions of 0.2, 0.3 and 0.5. The die, with a 2.16 um margin on every
+side, is 417.80 x 416.88 um (174,172 um2).
 
 13.3 Tile port budgets
 ----------------------

@@ -259,8 +259,9 @@ verdict scan_swap [expr {$scan_flops > 0 && ![llength $open_scan]}] [faults "$sc
 # ----------------------------------------------------------------------------
 # Macros and tiles
 # ----------------------------------------------------------------------------
-# Every gap beside an SRAM is either closed or wide enough for rows with taps
-# (14 um). Tiles face each other across plain channels of at most 10 um.
+# Every gap beside an SRAM is either closed, wide enough for rows with taps
+# (14 um), or a stacking gap under a placement blockage. Tiles face each
+# other across plain channels of at most 10 um.
 if {$level eq "rr_core"} {
   set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
   set blocks {}
@@ -297,6 +298,27 @@ if {$level eq "rr_core"} {
       }
     }
     return $nearest
+  }
+
+  # A stacking gap counts as closed where a placement blockage covers it
+  # across the macro's width.
+  proc gap_blocked {name side} {
+    global blocks block macro_gap
+    lassign [dict get $blocks $name box] x0 y0 x1 y1
+    if {$side eq "north"} {
+      set gap_box [list $x0 $y1 $x1 [expr {$y1 + $macro_gap}]]
+    } else {
+      set gap_box [list $x0 [expr {$y0 - $macro_gap}] $x1 $y0]
+    }
+    lassign $gap_box gx0 gy0 gx1 gy1
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[um [$box xMin]] <= $gx0 + 0.0005 && [um [$box yMin]] <= $gy0 + 0.0005
+          && [um [$box xMax]] >= $gx1 - 0.0005 && [um [$box yMax]] >= $gy1 - 0.0005} {
+        return 1
+      }
+    }
+    return 0
   }
 
   # Legal places
@@ -400,22 +422,17 @@ if {$level eq "rr_core"} {
   set side_faults {}
   set gap_faults {}
   set face_faults {}
-  set band_rows {}
   dict for {name fields} $blocks {
     set master [dict get $fields master]
     if {$master eq "rr_tile"} continue
     lassign [dict get $fields box] x0 y0 x1 y1
-    if {$master eq "fakeram_256x64"} {
-      dict set band_rows $y0 1
-      if {abs($y1 - [lindex $core_box 3]) > 0.0005 || $y0 < [lindex $array_box 3]} {
-        lappend side_faults "$name not in the north band"
-      }
-    } elseif {$x1 > [lindex $array_box 0]} {
+    if {$x1 > [lindex $array_box 0]} {
       lappend side_faults "$name not west of the array"
     }
     foreach side {west east south north} {
       set distance [gap $name $side]
-      if {$distance > 0.0005 && $distance < 14.0} {
+      if {$distance > 0.0005 && $distance < 14.0
+          && !($side in {south north} && abs($distance - $macro_gap) < 0.0005 && [gap_blocked $name $side])} {
         lappend gap_faults [format "%s %s %.2f um" $name $side $distance]
       }
     }
@@ -434,12 +451,9 @@ if {$level eq "rr_core"} {
       lappend face_faults "$name pins $face"
     }
   }
-  if {[dict size $band_rows] != 1} {
-    lappend side_faults "mask band in [dict size $band_rows] rows"
-  }
   set srams [expr {[dict size $blocks] - [dict size $tiles]}]
   verdict macro_sides [expr {$srams == 17 && ![llength $side_faults]}] [faults "$srams SRAMs" $side_faults]
-  verdict macro_gaps  [expr {![llength $gap_faults]}]  [faults "gaps closed or 14 um and wider" $gap_faults]
+  verdict macro_gaps  [expr {![llength $gap_faults]}]  [faults "gaps closed, blocked stacking gaps or 14 um and wider" $gap_faults]
   verdict macro_pins  [expr {![llength $face_faults]}] [faults "pin edges facing channels of 14 um and wider" $face_faults]
 }
 

@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--core-def", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--tolerance", type=float, default=1.0)
     args = parser.parse_args()
     macros, sites = read_lef(args.lef)
 
@@ -53,8 +54,9 @@ def main():
         used = areas["cells"] + (areas["blocks"] if level == "rr_core" else 0.0)
         figure = 100.0 * used / core_area
         planned = plan_figure(args.plan, heading)
-        passed &= verdict(figure <= planned and unplaced == 0,
-                          f"{level:8s} utilization {figure:5.1f}%, plan {planned:.1f}% at most, "
+        passed &= verdict(abs(figure - planned) <= args.tolerance and unplaced == 0,
+                          f"{level:8s} utilization {figure:5.1f}%, plan {planned:.1f}% "
+                          f"within {args.tolerance:.1f} points, "
                           f"{used:.0f} of {core_area:.0f} um2 (cells {areas['cells']:.0f}, "
                           f"blocks {areas['blocks']:.0f}), {unplaced} unplaced")
     return passed

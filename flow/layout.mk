@@ -87,17 +87,25 @@ $(1) > $@.session 2>&1; status=$$?; cat $@.session >> $@.tmp; \
 	  || echo "FAIL  $(2): ended with status $$status and no verdict" >> $@.tmp; fi
 endef
 
-$(TILE_CHECKS)/clock_check.txt: $(call check_inputs,$(TILE_LAYOUT)/final.def \
-  $(foreach corner,$(CLOCK_CHECK_CORNERS),$(TILE_ABSTRACT)/rr_tile_$(corner).spef)) \
-  flow/rr_tile/check_clock.tcl flow/check_annotation.tcl constraints/rr_tile.sdc
+# The top's tree is balanced against this report, so the same check runs
+# again into the top's checks without touching it.
+TILE_CLOCK_INPUTS = $(TILE_LAYOUT)/final.def \
+                    $(foreach corner,$(CLOCK_CHECK_CORNERS),$(TILE_ABSTRACT)/rr_tile_$(corner).spef)
+
+define tile_clock_check
 	@mkdir -p $(@D)
 	@rm -f $@.tmp
 	failed=0; for corner in $(CLOCK_CHECK_CORNERS); do \
 	  $(call check_session,CLOCK_CORNER=$$corner CLOCK_DEF=$(TILE_LAYOUT)/final.def \
-	    CLOCK_SPEF=$(TILE_ABSTRACT)/rr_tile_$$corner.spef CLOCK_REPORT_DIR=$(TILE_CHECKS) \
+	    CLOCK_SPEF=$(TILE_ABSTRACT)/rr_tile_$$corner.spef CLOCK_REPORT_DIR=$(@D) \
 	    $(VIEW_RUN) flow/rr_tile/check_clock.tcl,$$corner); \
 	done; rm -f $@.session; grep -E "^(PASS|FAIL) " $@.tmp; test $$failed = 0
 	mv $@.tmp $@
+endef
+
+$(TILE_CHECKS)/clock_check.txt: $(TILE_CLOCK_INPUTS) flow/rr_tile/check_clock.tcl flow/check_annotation.tcl \
+  constraints/rr_tile.sdc
+	$(tile_clock_check)
 
 doc/images/rr_tile_routed.png: $(TILE_LAYOUT)/final.def flow/common/routed_picture.tcl
 	@mkdir -p $(@D)
@@ -106,7 +114,7 @@ doc/images/rr_tile_routed.png: $(TILE_LAYOUT)/final.def flow/common/routed_pictu
 .PHONY: tile-place tile-route tile-final tile-gds tile-abstract tile-clock-check tile-picture
 tile-place:       $(TILE_LAYOUT)/6_place.odb
 tile-route:       $(TILE_LAYOUT)/9_route.odb
-tile-final:       $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.gds $(TILE_VIEWS)
+tile-final:       $(TILE_LAYOUT)/final.odb $(TILE_LAYOUT)/final.gds $(TILE_VIEWS) $(TILE_CHECKS)/clock_check.txt
 tile-gds:         $(TILE_LAYOUT)/final.gds
 tile-abstract:    $(TILE_VIEWS)
 tile-clock-check: $(TILE_CHECKS)/clock_check.txt
@@ -116,7 +124,8 @@ tile-picture:     doc/images/rr_tile_routed.png
 # rr_core
 # ----------------------------------------------------------------------------
 CORE_SCRIPTS = flow/rr_core/settings.tcl flow/rr_core/load.tcl constraints/rr_core.sdc \
-               $(TILE_ABSTRACT)/rr_tile.lef $(TILE_ABSTRACT)/rr_tile_slow.lib
+               $(TILE_ABSTRACT)/rr_tile.lef $(TILE_ABSTRACT)/rr_tile_slow.lib \
+               $(TILE_CHECKS)/clock_check.txt
 
 $(CORE_LAYOUT)/1_floorplan.odb: $(CORE_NETLIST)
 $(CORE_LAYOUT)/1_floorplan.odb: export LAYOUT_NETLIST = $(CORE_NETLIST)
@@ -320,13 +329,13 @@ scan-ports: $(CORE_CHECKS)/scan_ports.txt $(CORE_CHECKS)/scan_ports_broken.txt
 CORE_OWN_CHECKS = parasitics hierarchy_timing clock_hierarchy tile_clock regfile utilization channels slvt ir_sum \
                   scan_ports scan_ports_broken
 
-$(CORE_CHECKS)/tile_clock.txt: $(TILE_CHECKS)/clock_check.txt
-	@mkdir -p $(@D)
-	cp $< $@
+$(CORE_CHECKS)/tile_clock.txt: $(call check_inputs,$(TILE_CLOCK_INPUTS)) flow/rr_tile/check_clock.tcl \
+  flow/check_annotation.tcl constraints/rr_tile.sdc
+	$(tile_clock_check)
 
 core-own-checks:
 	@mkdir -p $(CORE_CHECKS)
-	@rm -f $(CORE_CHECKS)/summary.txt.tmp $(TILE_CHECKS)/clock_check.txt
+	@rm -f $(CORE_CHECKS)/summary.txt.tmp
 	@failed=0; \
 	for check in $(CORE_OWN_CHECKS); do \
 	  rm -f $(CORE_CHECKS)/$$check.txt; \

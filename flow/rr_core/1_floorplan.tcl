@@ -44,24 +44,26 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# West to east: the host strip, two kernel-grid columns facing a channel,
-# the third column flush with the second, the approach to the array and the
-# tile array with a feed channel west of each column and a result channel
-# east of the last.
-set array_west  [expr {$west_strip + 3 * $kernel_width + $kernel_channel + $array_approach}]
-set array_width [expr {$tile_columns * $tile_width + ($tile_columns + 1) * $tile_channel}]
-set core_width  [expr {ceil(($array_west + $array_width + $east_margin) / 0.054) * 0.054}]
+# The area fixes the core. Its height is the taller of the tile array with
+# the south margin and the north strip, and the macro columns; its width
+# follows, and the west region takes what the array leaves.
+set core_area [expr {($cell_area * $growth_allowance + $macro_area) / $target_utilization}]
 
-# South to north: the scan margin, the tile rows, the band logic and the
-# mask-band row.
-set array_height [expr {$tile_rows * $tile_height + ($tile_rows - 1) * $tile_channel}]
-set core_height  [expr {ceil(($south_margin + $array_height + $band_logic_height + $band_height) / 2.16) * 2.16}]
-
-set core_area   [expr {$core_width * $core_height}]
-set utilization [expr {($cell_area * $growth_allowance + $macro_area) / $core_area}]
-if {$utilization > $target_utilization} {
-  error [format "floorplan: %.1f%% over the %.0f%% target" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+set row_pitch    [expr {floor(($tile_height + $tile_channel) / $place_step) * $place_step}]
+set array_stack  [expr {$south_margin + ($tile_rows - 1) * $row_pitch + $tile_height + $north_strip}]
+set column_stack 0.0
+foreach slots $column_slots {
+  set stack [expr {([llength $slots] - 1) * $macro_gap}]
+  foreach slot $slots {
+    set stack [expr {$stack + ($slot eq "band" ? $band_height : $kernel_height)}]
+  }
+  set column_stack [expr {max($column_stack, $stack)}]
 }
+set core_height [expr {ceil(max($array_stack, $column_stack) / 2.16) * 2.16}]
+set core_width  [expr {round($core_area / $core_height / 0.054) * 0.054}]
+lassign [west_region $core_width $tile_width $kernel_width] strip channel approach array_west
+
+set utilization [expr {($cell_area * $growth_allowance + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
@@ -70,5 +72,7 @@ source $platform/openRoad/make_tracks.tcl
 
 puts [format "floorplan: cells %.1f um2, macros and tiles %.1f um2, core %.2f x %.2f um, %.1f%% with growth" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+puts [format "floorplan: host strip %.2f um, kernel channel %.2f um, approach %.2f um, array from %.2f um" \
+  $strip $channel $approach $array_west]
 
 save_stage 1_floorplan

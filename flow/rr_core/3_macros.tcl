@@ -50,7 +50,9 @@ set tiles [instances_of $tile_master]
 if {[llength $tiles] != $tile_columns * $tile_rows} {
   error "macros: [llength $tiles] tiles, the array holds [expr {$tile_columns * $tile_rows}]"
 }
-set array_west   [expr {$core_left + $west_strip + 3 * $kernel_width + $kernel_channel + $array_approach}]
+set core_width [expr {double([$core dx]) / $db_units}]
+lassign [west_region $core_width $tile_width $kernel_width] strip channel approach array_offset
+set array_west   [expr {$core_left + $array_offset}]
 set column_pitch [expr {floor(($tile_width + $tile_channel) / $place_step) * $place_step}]
 set row_pitch    [expr {floor(($tile_height + $tile_channel) / $place_step) * $place_step}]
 set first_x      [snap [expr {$array_west + $tile_channel}]]
@@ -68,54 +70,61 @@ foreach name $tiles {
 set array_top [expr {$last_row_y + ($tile_rows - 1) * $row_pitch + $tile_height}]
 
 # ----------------------------------------------------------------------------
-# Kernel grid and weight map
+# Macro columns
 # ----------------------------------------------------------------------------
-# Three columns of three, stacked from the south edge. The first column
-# faces east and the second west across the kernel channel, and the third
-# stands flush behind the second, facing the array. A gap of one row pair is
-# left between stacked macros, because the top pin of each touches its edge
-# and the router shorted it to the macro above.
+# The first column faces east and the second west across the kernel channel,
+# and the third stands flush behind the second, facing the approach. Each is
+# stacked from the south edge in the order of its slots.
 set wide_macros [instances_of $kernel_master]
 set weight_map  [lsearch -all -inline -glob $wide_macros $weight_pattern]
 if {[llength $weight_map] != 1} {
   error "macros: [llength $weight_map] weight-map macros match $weight_pattern"
 }
-set kernel_grid [lsearch -all -inline -not -exact $wide_macros [lindex $weight_map 0]]
+set queues [dict create \
+  kernel [lsearch -all -inline -not -exact $wide_macros [lindex $weight_map 0]] \
+  weight $weight_map \
+  band   [instances_of $band_master]]
 set column_x [list \
-  [expr {$core_left + $west_strip}] \
-  [expr {$core_left + $west_strip + $kernel_width + $kernel_channel}] \
-  [expr {$core_left + $west_strip + 2 * $kernel_width + $kernel_channel}]]
+  [expr {$core_left + $strip}] \
+  [expr {$core_left + $strip + $kernel_width + $channel}] \
+  [expr {$core_left + $strip + 2 * $kernel_width + $channel}]]
 set column_orientation {MY R0 MY}
-set slot 0
-foreach name [concat $kernel_grid $weight_map] {
-  set column [expr {$slot / 3}]
-  set y [snap [expr {$core_bottom + ($slot % 3) * ($kernel_height + $kernel_gap)}]]
-  fix_macro $name [lindex $column_x $column] $y [lindex $column_orientation $column]
-  incr slot
-}
-
-# ----------------------------------------------------------------------------
-# Mask band
-# ----------------------------------------------------------------------------
-# One row flush with the north edge, centred over the array. Pairs face each
-# other across a band channel and stand back to back between channels.
-set band_macros [instances_of $band_master]
-set row_width [expr {[llength $band_macros] * $band_width + [llength $band_macros] / 2 * $band_channel}]
-set x [expr {$array_west + ($tile_columns * $tile_width + ($tile_columns + 1) * $tile_channel - $row_width) / 2}]
-set y [expr {$core_top - $band_height}]
-set slot 0
-foreach name $band_macros {
-  if {$slot % 2} {
-    fix_macro $name $x $y R0
-    set x [expr {$x + $band_width}]
-  } else {
-    fix_macro $name $x $y MY
-    set x [expr {$x + $band_width + $band_channel}]
+set gaps {}
+foreach slots $column_slots x $column_x orientation $column_orientation {
+  set y $core_bottom
+  foreach slot $slots {
+    set queue [dict get $queues $slot]
+    if {![llength $queue]} {
+      error "macros: no $slot macro left for column at $x um"
+    }
+    dict set queues $slot [lrange $queue 1 end]
+    set height [expr {$slot eq "band" ? $band_height : $kernel_height}]
+    set y [expr {ceil($y / $place_step - 1e-6) * $place_step}]
+    fix_macro [lindex $queue 0] $x $y $orientation
+    set y [expr {$y + $height}]
+    lappend gaps [list $x $y [expr {$x + $kernel_width}] [expr {$y + $macro_gap}]]
+    set y [expr {$y + $macro_gap}]
   }
-  incr slot
+  set gaps [lrange $gaps 0 end-1]
+  if {$y - $macro_gap > $core_top + 0.0005} {
+    error [format "macros: column at %.2f um ends %.2f um above the core" $x [expr {$y - $macro_gap - $core_top}]]
+  }
+}
+dict for {slot queue} $queues {
+  if {[llength $queue]} {
+    error "macros: [llength $queue] $slot macros without a slot"
+  }
 }
 
-puts [format "macros: %d tiles, array top at %.2f um, %d kernel-grid, 1 weight-map and %d mask-band macros" \
-  [llength $tiles] $array_top [llength $kernel_grid] [llength $band_macros]]
+# Gaps between stacked macros are blocked for cells
+foreach gap $gaps {
+  lassign $gap left bottom right top
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($left * $db_units)}] [expr {round($bottom * $db_units)}] \
+    [expr {round($right * $db_units)}] [expr {round($top * $db_units)}]]
+}
+
+puts [format "macros: %d tiles, array top at %.2f um, %d kernel-grid, 1 weight-map and %d mask-band macros, %d gaps blocked" \
+  [llength $tiles] $array_top [expr {[llength $wide_macros] - 1}] [llength [instances_of $band_master]] [llength $gaps]]
 
 save_stage 3_macros

@@ -82,6 +82,24 @@ proc snap {value} {
   expr {round($value / $place_step) * $place_step}
 }
 
+# West region and array across a core of the given width. Returns the
+# widths of the host strip, the kernel channel and the approach, and the
+# array's west edge, all from the core's west edge.
+proc west_region {core_width tile_width macro_width} {
+  global west_strip kernel_channel array_approach west_shares tile_columns tile_channel east_margin
+  set array_width [expr {$tile_columns * $tile_width + ($tile_columns + 1) * $tile_channel}]
+  set spare [expr {$core_width - $east_margin - $array_width - 3 * $macro_width \
+                   - $west_strip - $kernel_channel - $array_approach}]
+  if {$spare < 0} {
+    error [format "floorplan: the west region lacks %.2f um" [expr {-$spare}]]
+  }
+  lassign $west_shares strip_share channel_share approach_share
+  set strip    [expr {$west_strip + $strip_share * $spare}]
+  set channel  [expr {$kernel_channel + $channel_share * $spare}]
+  set approach [expr {$array_approach + $approach_share * $spare}]
+  list $strip $channel $approach [expr {$strip + 3 * $macro_width + $channel + $approach}]
+}
+
 # core_clk sinks for the balance: every flop and SRAM clock pin of the top,
 # and each tile's clock pin with the tile's own latency at the corner.
 proc core_clock_sinks {corner} {

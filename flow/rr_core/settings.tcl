@@ -33,20 +33,33 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline follows the tile array, the west macro columns and the north
-# band. Widths and heights below are in um. Every macro and tile origin is
-# kept on the 0.048 um step of the M4 and M5 tracks, so the margin and the
-# core height are multiples of 2.16 um (rows and tracks together), and the
-# mask-band row can stand flush with the north edge.
+# The core is sized from the scan-mapped cell area times the growth to the
+# routed top, plus the SRAMs and tiles, at 62%. The routed top held 1.63
+# times its scan-mapped cell area (8,707 of 5,333 um2), and 2% more is kept
+# for the repair that a smaller outline takes. The height is set by the
+# tile array and the north strip, or by the macro columns where they are
+# taller, and the width follows from the area. Every macro and tile origin
+# is kept on the 0.048 um step of the M4 and M5 tracks, so the margin and
+# the core height are multiples of 2.16 um (rows and tracks together).
 set target_utilization  0.62
-set growth_allowance    1.2
+set growth_allowance    1.66
 set core_margin         2.16
 set place_step          0.048
 
-set west_strip          24.0
+# West region, west to east: the host strip at the pins, a macro column
+# facing east, the kernel channel, a macro column facing west with a third
+# flush behind it facing east, and the approach to the array. Each logic
+# channel is at least as wide as given, and the width that the area leaves
+# over is shared among the three in these proportions.
+set west_strip          16.0
 set kernel_channel      20.0
-set kernel_gap          2.16
-set array_approach      16.0
+set array_approach      20.0
+set west_shares         {0.2 0.3 0.5}
+
+# Stacked macros stand one row pair apart under a placement blockage,
+# because the top signal pin of each reaches within 0.05 um of its edge and
+# the router shorted it to the macro above when they were flush.
+set macro_gap           2.16
 
 # Tile array: 4 columns by 3 rows, tile t at column t mod 4 and row t / 4,
 # row 0 at the north
@@ -55,13 +68,19 @@ set tile_rows           3
 set tile_channel        10.0
 set south_margin        8.0
 
-# North band: logic under a row of mask-band macros flush with the north edge
-set band_logic_height   28.0
-set band_channel        18.0
-set east_margin         16.0
+# North strip above the array: the channel-head register stages, the result
+# path to the output unit and the free top row pair
+set north_strip         40.0
+set east_margin         24.0
 
-# Weight map among the 256x128 macros, by instance name
+# Macro columns, south to north: the kernel grid and the weight map at the
+# south, the mask band above them next to the north strip, where the pixel
+# distribution reads it. The third column faces the array and takes the
+# weight map and three band macros.
 set weight_pattern      *weight*
+set column_slots        {{kernel kernel kernel band band}
+                         {kernel kernel kernel band band band}
+                         {kernel kernel weight band band band}}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -71,7 +90,7 @@ set pin_layer_end       M5
 set pin_spacing_tracks  3
 #                       ports                         edge    span
 set pin_regions {
-                        {mask_*                       left    {0.62 0.95}}
+                        {mask_*                       left    {0.66 0.95}}
                         {{h* core_rst_n}              left    {0.20 0.58}}
                         {out_*                        right   {0.78 0.98}}
                         {scan_*                       bottom  {0.30 0.98}}
@@ -153,10 +172,30 @@ set port_buffer         BUFx2_ASAP7_75t_L
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # The tiles' routed clock latency at SS and FF, earliest and latest flop,
-# counts into every tile clock pin. The tree builder aims at 50 ps of skew
-# and the balance at 70 ps over every flop, tiles included, under the 120 ps
-# limit, because routing widened the tile's spread by up to 15 ps.
-set tile_clock_latency {slow {191.2 228.4} fast {111.2 136.4}}
+# counts into every tile clock pin. It is read from the tile's own clock
+# report of the same build, so that the tree is never balanced against
+# another build of the tile. The tree builder aims at 50 ps of skew and the
+# balance at 70 ps over every flop, tiles included, under the 120 ps limit,
+# because routing widened the tile's spread by up to 15 ps.
+set tile_clock_report build/rr_tile/layout/reports/clock_check.txt
+if {![file readable $tile_clock_report]} {
+  error "settings: no tile clock report $tile_clock_report"
+}
+set report_file [open $tile_clock_report]
+set tile_clock_latency {}
+foreach line [split [read $report_file] \n] {
+  if {[regexp {^(slow|fast)\s+\d+ flops, (earliest|latest)\s+([0-9.]+) ps} $line -> corner which value]} {
+    dict set tile_clock_latency $corner $which $value
+  }
+}
+close $report_file
+foreach corner {slow fast} {
+  if {![dict exists $tile_clock_latency $corner earliest] || ![dict exists $tile_clock_latency $corner latest]} {
+    error "settings: $tile_clock_report gives no $corner latency"
+  }
+  dict set tile_clock_latency $corner [list [dict get $tile_clock_latency $corner earliest] \
+                                            [dict get $tile_clock_latency $corner latest]]
+}
 set clock_gate_master       ICGx4_ASAP7_75t_L
 set clock_wire_layer        M5
 set clock_buffers           BUFx12_ASAP7_75t_L
@@ -176,7 +215,9 @@ set core_clock_ports        {mask_* out_* scan_in* scan_out*}
 set port_register_tolerance 20
 set port_register_rounds    8
 set sram_clock_pin          clk
-set setup_margin            10
+# Sign-off's extraction read the channel feeds up to 23 ps slower than the
+# flow's own, so setup is repaired to 25 ps.
+set setup_margin            25
 set hold_margin             10
 set eco_hold_floor          10
 
