@@ -57,16 +57,22 @@ $(TILE_LAYOUT)/final.gds: $(TILE_LAYOUT)/final.def flow/common/gds_merge.py
 	mv $@.tmp $@
 
 TILE_CORNERS = slow typ fast
+TILE_MODES   = func shift
 TILE_VIEWS   = $(TILE_ABSTRACT)/rr_tile.lef \
-               $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/rr_tile_$(corner).lib)
+               $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/rr_tile_$(corner).lib) \
+               $(foreach mode,$(TILE_MODES),$(TILE_ABSTRACT)/rr_tile_$(mode).sdc)
 
 $(TILE_ABSTRACT)/rr_tile_%.lib: $(TILE_LAYOUT)/final.odb flow/rr_tile/12_abstract.tcl $(TILE_SCRIPTS)
 	@mkdir -p $(@D)
 	LAYOUT_CORNER=$* $(LAYOUT_RUN) flow/rr_tile/12_abstract.tcl
 
 $(TILE_ABSTRACT)/rr_tile_%.spef: $(TILE_ABSTRACT)/rr_tile_%.lib
-$(TILE_ABSTRACT)/rr_tile.lef $(TILE_ABSTRACT)/rr_tile.v $(TILE_ABSTRACT)/rr_tile.sdc: \
-  $(TILE_ABSTRACT)/rr_tile_slow.lib
+$(TILE_ABSTRACT)/rr_tile.lef $(TILE_ABSTRACT)/rr_tile.v: $(TILE_ABSTRACT)/rr_tile_slow.lib
+
+# One SDC a mode, each in a session of its own
+$(TILE_ABSTRACT)/rr_tile_%.sdc: $(TILE_LAYOUT)/final.odb flow/rr_tile/13_sdc.tcl $(TILE_SCRIPTS)
+	@mkdir -p $(@D)
+	LAYOUT_MODE=$* $(LAYOUT_RUN) flow/rr_tile/13_sdc.tcl
 
 # ----------------------------------------------------------------------------
 # rr_tile clock check and picture
@@ -181,15 +187,19 @@ $(CORE_LAYOUT)/final.gds: $(CORE_LAYOUT)/final.def $(TILE_LAYOUT)/final.gds flow
 	mv $@.tmp $@
 
 CORE_VIEWS = $(CORE_VIEWS_DIR)/rr_core.lef \
-             $(foreach corner,$(TILE_CORNERS),$(CORE_VIEWS_DIR)/rr_core_$(corner).lib)
+             $(foreach corner,$(TILE_CORNERS),$(CORE_VIEWS_DIR)/rr_core_$(corner).lib) \
+             $(foreach mode,$(TILE_MODES),$(CORE_VIEWS_DIR)/rr_core_$(mode).sdc)
 
 $(CORE_VIEWS_DIR)/rr_core_%.lib: $(CORE_LAYOUT)/final.odb flow/rr_core/12_views.tcl $(CORE_SCRIPTS)
 	@mkdir -p $(@D)
 	LAYOUT_CORNER=$* $(LAYOUT_RUN) flow/rr_core/12_views.tcl
 
 $(CORE_VIEWS_DIR)/rr_core_%.spef: $(CORE_VIEWS_DIR)/rr_core_%.lib
-$(CORE_VIEWS_DIR)/rr_core.lef $(CORE_VIEWS_DIR)/rr_core.v $(CORE_VIEWS_DIR)/rr_core.sdc: \
-  $(CORE_VIEWS_DIR)/rr_core_slow.lib
+$(CORE_VIEWS_DIR)/rr_core.lef $(CORE_VIEWS_DIR)/rr_core.v: $(CORE_VIEWS_DIR)/rr_core_slow.lib
+
+$(CORE_VIEWS_DIR)/rr_core_%.sdc: $(CORE_LAYOUT)/final.odb flow/rr_core/13_sdc.tcl $(CORE_SCRIPTS)
+	@mkdir -p $(@D)
+	LAYOUT_MODE=$* $(LAYOUT_RUN) flow/rr_core/13_sdc.tcl
 
 # ----------------------------------------------------------------------------
 # rr_core timing and clock across the hierarchy, and picture

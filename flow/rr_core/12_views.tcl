@@ -16,27 +16,9 @@ read_db $layout_dir/final.odb
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The views are written without the SDC's driving cells, which the timing
-# model would otherwise count into every arc. set_driving_cell is turned
-# into a no-op while the SDC is read. The case on scan_en is lifted, so that
-# the view holds the capture and the shift arcs alike.
-set ::clock_tree_built 1
-set muted {}
-foreach command {::set_driving_cell ::sta::set_driving_cell} {
-  if {[info commands $command] ne ""} {
-    rename $command ${command}_saved
-    proc $command {args} {}
-    lappend muted $command
-  }
-}
-read_constraints
-foreach command $muted {
-  rename $command {}
-  rename ${command}_saved $command
-}
-if {$corner eq "slow"} {
-  write_sdc $views_dir/$design.sdc
-}
+# The case on scan_en is lifted, so that the view holds the capture and the
+# shift arcs alike. The SDC of each mode is written by 13_sdc.tcl.
+read_view_constraints func
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

@@ -15,15 +15,9 @@ read_db $layout_dir/final.odb
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The ports get no driving cell, since the top's own cells drive them and
-# the driver would otherwise be counted into every arc. The case on scan_en
-# is lifted, so that the view holds the capture and the shift arcs alike.
-set ::clock_tree_built 1
-set ::sdc_port_drivers 0
-read_constraints
-if {$corner eq "slow"} {
-  write_sdc $abstract_dir/$design.sdc
-}
+# The case on scan_en is lifted, so that the view holds the capture and the
+# shift arcs alike. The SDC of each mode is written by 13_sdc.tcl.
+read_view_constraints func
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

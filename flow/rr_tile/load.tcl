@@ -46,6 +46,15 @@ proc read_constraints {{mode func}} {
   set_dont_use $dont_use
 }
 
+# The hand-off views and SDCs leave the ports without a driving cell,
+# since the top's own cells drive them and the driver would otherwise be
+# counted into every arc.
+proc read_view_constraints {mode} {
+  set ::clock_tree_built 1
+  set ::sdc_port_drivers 0
+  read_constraints $mode
+}
+
 proc open_stage {stage {corners slow}} {
   global layout_dir
   read_libraries $corners
