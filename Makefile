@@ -67,6 +67,7 @@ include tools/tools.mk
 -include tools/bench.mk
 -include tools/scan.mk
 -include tools/reset.mk
+-include flow/handoff.mk
 
 equivalence-tile: $(TILE_EQUIVALENCE)
 equivalence-core: $(CORE_EQUIVALENCE)
