@@ -68,6 +68,7 @@ include tools/tools.mk
 -include tools/scan.mk
 -include tools/reset.mk
 -include flow/handoff.mk
+-include tools/handoff.mk
 
 equivalence-tile: $(TILE_EQUIVALENCE)
 equivalence-core: $(CORE_EQUIVALENCE)
