@@ -41,6 +41,11 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
 HANDOFF_TILE_FILES = $(call handoff_files,rr_tile)
 HANDOFF_CORE_FILES = $(call handoff_files,rr_core)
 
+# The views reached only through the copies below would count as
+# intermediate files, which make deletes once the copies are made.
+.SECONDARY: $(patsubst $(HANDOFF)/rr_tile/%,$(TILE_ABSTRACT)/%,$(filter-out %.gds,$(HANDOFF_TILE_FILES))) \
+            $(patsubst $(HANDOFF)/rr_core/%,$(CORE_VIEWS_DIR)/%,$(filter-out %.gds,$(HANDOFF_CORE_FILES)))
+
 $(HANDOFF)/rr_tile/rr_tile.gds: $(call check_inputs,$(TILE_LAYOUT)/final.gds)
 	@mkdir -p $(@D)
 	cp $(TILE_LAYOUT)/final.gds $@
@@ -158,6 +163,8 @@ $(HANDOFF)/timing/liberty_%.txt: $(HANDOFF)/timing/flat_%.txt $(HANDOFF)/rr_core
 	@mv $@.tmp $@
 
 HANDOFF_TIMING = $(foreach judged,$(HANDOFF_JUDGED),$(HANDOFF)/timing/liberty_$(firstword $(subst :, ,$(judged))).txt)
+
+.SECONDARY: $(subst liberty_,flat_,$(HANDOFF_TIMING))
 
 # ----------------------------------------------------------------------------
 # Report and targets
