@@ -17,9 +17,13 @@ read_db $layout_dir/final.odb
 # Constraints
 # ----------------------------------------------------------------------------
 # The case on scan_en is lifted, so that the view holds the capture and the
-# shift arcs alike. The SDC of each mode is written by 13_sdc.tcl.
+# shift arcs alike. The scan ports' setup paths are false in func mode only,
+# so they are taken back, or the view would have no setup arcs on scan_in
+# for shift. The SDC of each mode is written by 13_sdc.tcl.
 read_view_constraints func
 unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -setup -from [get_ports scan_in*]
+unset_path_exceptions -setup -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Parasitics
