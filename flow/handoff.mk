@@ -142,27 +142,33 @@ $(HANDOFF)/broken.txt: $(HANDOFF_TILE_FILES) flow/handoff/break_copy.py $(READBA
 # ----------------------------------------------------------------------------
 # Top's port slack from its Liberty view against the flat figure
 # ----------------------------------------------------------------------------
-# Setup is judged at SS and hold at FF, as in the sign-off.
+# Setup is judged at SS and hold at FF, as in the sign-off, in both modes.
+# A record is named by corner and mode, as in liberty_slow_func.txt.
 HANDOFF_JUDGED = slow:max fast:min
+
+record_corner = $(word 1,$(subst _, ,$(1)))
+record_mode   = $(word 2,$(subst _, ,$(1)))
 
 $(HANDOFF)/timing/flat_%.txt: $(call check_inputs,$(HIERARCHY_INPUTS)) flow/handoff/flat_ports.tcl \
   flow/handoff/port_groups.tcl flow/common/hierarchy.tcl flow/check_annotation.tcl constraints/rr_core.sdc
 	@mkdir -p $(@D)
-	CHECK_CORNER=$* HANDOFF_FIGURES=$@.tmp $(HIERARCHY_ENV) CHECK_DIR=$(@D) \
-	  $(HANDOFF_FLAT_RUN) flow/handoff/flat_ports.tcl > $(@D)/flat_$*.log 2>&1 \
-	  || { cat $(@D)/flat_$*.log | grep -E "^(PASS|FAIL)|ERROR|Error"; exit 1; }
+	CHECK_CORNER=$(call record_corner,$*) HANDOFF_MODE=$(call record_mode,$*) HANDOFF_FIGURES=$@.tmp \
+	  $(HIERARCHY_ENV) CHECK_DIR=$(@D) $(HANDOFF_FLAT_RUN) flow/handoff/flat_ports.tcl > $(@D)/flat_$*.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL)|ERROR|Error" $(@D)/flat_$*.log; exit 1; }
 	mv $@.tmp $@
 
-$(HANDOFF)/timing/liberty_%.txt: $(HANDOFF)/timing/flat_%.txt $(HANDOFF)/rr_core/rr_core_%.lib $(HANDOFF)/rr_core/rr_core.v \
+$(HANDOFF)/timing/liberty_%.txt: $(HANDOFF)/timing/flat_%.txt $(HANDOFF_CORE_FILES) \
   flow/handoff/liberty_ports.tcl flow/handoff/port_groups.tcl constraints/rr_core.sdc
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF)/rr_core HANDOFF_FLAT=$< HANDOFF_FIGURES=$@.figures \
-	  HANDOFF_SIDE=$(patsubst $*:%,%,$(filter $*:%,$(HANDOFF_JUDGED))) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	HANDOFF_CORNER=$(call record_corner,$*) HANDOFF_MODE=$(call record_mode,$*) HANDOFF_DIR=$(HANDOFF)/rr_core \
+	  HANDOFF_FLAT=$< HANDOFF_FIGURES=$@.figures HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	  HANDOFF_SIDE=$(patsubst $(call record_corner,$*):%,%,$(filter $(call record_corner,$*):%,$(HANDOFF_JUDGED))) \
 	  $(READBACK_SESSION) "rr_core $* liberty against flat" $(@D)/liberty_$*.log \
 	  $(READBACK_STA) flow/handoff/liberty_ports.tcl > $@.tmp || { cat $@.tmp; exit 1; }
 	@cat $@.tmp
 	@mv $@.tmp $@
 
-HANDOFF_TIMING = $(foreach judged,$(HANDOFF_JUDGED),$(HANDOFF)/timing/liberty_$(firstword $(subst :, ,$(judged))).txt)
+HANDOFF_TIMING = $(foreach judged,$(HANDOFF_JUDGED),$(foreach mode,$(HANDOFF_MODES), \
+                   $(HANDOFF)/timing/liberty_$(firstword $(subst :, ,$(judged)))_$(mode).txt))
 
 .SECONDARY: $(subst liberty_,flat_,$(HANDOFF_TIMING))
 
@@ -173,7 +179,7 @@ $(HANDOFF)/report.txt: $(HANDOFF)/readback/rr_tile.txt $(HANDOFF)/readback/rr_co
 	{ echo "Hand-off of rr_tile and rr_core, $$(git describe --always --dirty)"; echo; \
 	  echo "Read-back, every view in a fresh session"; cat $(HANDOFF)/readback/rr_tile.txt $(HANDOFF)/readback/rr_core.txt; echo; \
 	  echo "rr_core port slack from rr_core_<corner>.lib against flat (ps), tolerance $(HANDOFF_TOLERANCE_PS) ps"; \
-	  printf "%-6s %-5s %-6s %-5s %9s %9s %9s %7s %7s\n" corner group ports check view flat unshared gap credit; \
+	  printf "%-6s %-5s %-5s %-6s %-5s %9s %9s %9s %7s %7s\n" corner mode group ports check view flat unshared gap credit; \
 	  cat $(addsuffix .figures,$(HANDOFF_TIMING)); echo; \
 	  cat $(HANDOFF_TIMING); } > $@.tmp
 	mv $@.tmp $@

@@ -7,11 +7,12 @@ source flow/check_annotation.tcl
 source flow/handoff/port_groups.tcl
 
 set figures $::env(HANDOFF_FIGURES)
+set mode    $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 read_sdc $sdc_file
 
-check_annotation [file dirname $figures]/flat_${corner}_annotation.rpt [format %-6s $corner]
+check_annotation [file dirname $figures]/flat_${corner}_${mode}_annotation.rpt [format "%-6s %-5s" $corner $mode]
 
 # ----------------------------------------------------------------------------
 # Reference registers
@@ -45,6 +46,6 @@ foreach slack [port_slacks] {
 set channel [open $figures w]
 foreach line $lines {
   puts $channel $line
-  puts "$corner $line"
+  puts "$corner $mode $line"
 }
 close $channel

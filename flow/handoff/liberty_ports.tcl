@@ -5,6 +5,7 @@
 source flow/handoff/port_groups.tcl
 
 set corner   $::env(HANDOFF_CORNER)
+set mode     $::env(HANDOFF_MODE)
 set views    $::env(HANDOFF_DIR)
 set figures  $::env(HANDOFF_FIGURES)
 set flat     $::env(HANDOFF_FLAT)
@@ -46,10 +47,10 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {![llength $declarations]} {
-  puts "FAIL  rr_core $corner: no port read from $views/$design.v"
+  puts "FAIL  rr_core $corner $mode: no port read from $views/$design.v"
   exit 1
 }
-set wrapper [file dirname $figures]/${design}_wrapper_$corner.v
+set wrapper [file dirname $figures]/${design}_wrapper_${corner}_$mode.v
 set channel [open $wrapper w]
 puts $channel "module ${design}_wrapper ([join [lmap port $declarations {lindex $port 2}] {, }]);"
 foreach port $declarations {
@@ -105,7 +106,7 @@ proc set_output_delay {args} {
 }
 
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 read_sdc constraints/$design.sdc
 
 rename set_input_delay  {}
@@ -117,7 +118,7 @@ set shifts {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![dict exists $references $name]} {
-    puts "FAIL  rr_core $corner: no flat reference arrival for $name"
+    puts "FAIL  rr_core $corner $mode: no flat reference arrival for $name"
     exit 1
   }
   set pin [get_pins u_$design/[get_full_name [get_property $clock sources]]]
@@ -153,11 +154,12 @@ foreach figure [port_slacks] {
   set check [dict get {max setup min hold} $side]
   set signed [dict get $flat_slack slack $group $direction $side]
   set plain  [dict get $flat_slack shared_path_off $group $direction $side]
-  set label  [format "rr_core %-5s %-5s %-6s %-5s" $corner $group $direction $check]
+  set label  [format "rr_core %-5s %-5s %-5s %-6s %-5s" $corner $mode $group $direction $check]
   if {"none" in [list $model $signed $plain]} {
     set verdict [expr {$model eq $signed && $model eq $plain ? "PASS" : "FAIL"}]
-    set text "$model from the view, $signed flat"
-    puts $channel [format "%-6s %-5s %-6s %-5s %9s %9s %9s %7s %7s" $corner $group $direction $check \
+    set text [join [lmap {value where} [list $model "from the view" $signed flat] {
+      expr {$value eq "none" ? "none $where" : [format "%.1f ps %s" $value $where]}}] {, }]
+    puts $channel [format "%-6s %-5s %-5s %-6s %-5s %9s %9s %9s %7s %7s" $corner $mode $group $direction $check \
       $model $signed $plain - -]
   } else {
     set gap    [expr {$model - $plain}]
@@ -165,7 +167,7 @@ foreach figure [port_slacks] {
     set verdict [expr {abs($gap) <= $tolerance ? "PASS" : "FAIL"}]
     set text [format "%.1f ps from the view, %.1f ps flat less %.1f ps shared path credit, gap %+.1f ps" \
       $model $signed $credit $gap]
-    puts $channel [format "%-6s %-5s %-6s %-5s %9.1f %9.1f %9.1f %+7.1f %7.1f" $corner $group $direction $check \
+    puts $channel [format "%-6s %-5s %-5s %-6s %-5s %9.1f %9.1f %9.1f %+7.1f %7.1f" $corner $mode $group $direction $check \
       $model $signed $plain $gap $credit]
   }
   if {$side ne $judged} {
