@@ -87,10 +87,11 @@ close $channel
 # Constraints
 # ----------------------------------------------------------------------------
 # The port budgets count from a reference register inside rr_core, which the
-# model hides, so the SDC's helper falls back to the clock port. Each port
-# delay is set once more after the SDC, moved by the reference register's
-# flat arrival less the clock's arrival at the model's pin: late for launch
-# and early for capture at an input, the other way round at an output.
+# model hides, so the SDC's helper can only pick the model's own clock pin.
+# Each port delay is set once more after the SDC, moved by the reference
+# register's flat arrival less the clock's arrival at the model's pin: late
+# for launch and early for capture at an input, the other way round at an
+# output.
 # The SDC's derates stay. They act on the model's delay arcs, which were
 # 30 ps optimistic at the SS outputs without them.
 set port_delays {}
@@ -115,13 +116,15 @@ rename set_input_delay_saved  set_input_delay
 rename set_output_delay_saved set_output_delay
 
 set shifts {}
+set clock_pins {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![dict exists $references $name]} {
     puts "FAIL  rr_core $corner $mode: no flat reference arrival for $name"
     exit 1
   }
-  set pin [get_pins u_$design/[get_full_name [get_property $clock sources]]]
+  dict set clock_pins $name [get_full_name [get_property $clock sources]]
+  set pin [get_pins u_$design/[dict get $clock_pins $name]]
   foreach {edge property} {early arrival_min_rise late arrival_max_rise} {
     dict set shifts $name $edge [expr {[dict get $references $name $edge] - [get_property $pin $property]}]
   }
@@ -129,10 +132,19 @@ foreach clock [all_clocks] {
 
 foreach entry $port_delays {
   lassign $entry kind arguments
+  set index [lsearch -regexp $arguments {^-?[0-9.]+$}]
   set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+  set reference [lsearch -exact $arguments -reference_pin]
+  if {$reference >= 0} {
+    set reference [get_full_name [lindex $arguments [expr {$reference + 1}]]]
+  }
+  if {$index < 0 || ![dict exists $shifts $clock]
+      || ($reference ne "-1" && $reference ne "u_$design/[dict get $clock_pins $clock]")} {
+    puts "FAIL  rr_core $corner $mode: port delay not of the form the shift expects: set_${kind}_delay $arguments"
+    exit 1
+  }
   set side  [expr {"-min" in $arguments ? "min" : "max"}]
   set edge  [expr {($kind eq "input") == ($side eq "max") ? "late" : "early"}]
-  set index [lsearch -regexp $arguments {^-?[0-9.]+$}]
   set shift [dict get $shifts $clock $edge]
   set value [lindex $arguments $index]
   set value [expr {$kind eq "input" ? $value + $shift : $value - $shift}]
