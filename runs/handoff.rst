@@ -67,11 +67,11 @@ gds_cell        cell BUFx4f_ASAP7_75t_R renamed  no cell BUFx4f_ASAP7_75t_R
 ==========================
 
 The first wrapper added the reference register's flat arrival to the port
-delays as it stood. The wrapper's input delays start from the clock's
-arrival at its port, which includes the driving cell's 15 ps, and the flat
-arrival already held the same driver. The driver was counted twice, so the
-mask inputs read 14.2 ps against 28.3 ps flat at SS. The arrival is now
-taken behind the clock pin of the view.
+delays as it stood. In the wrapper the SDC's helper takes the view's own
+clock pin as the reference, whose arrival includes the driving cell's
+15 ps, and the flat arrival already held the same driver. The driver was
+counted twice, so the mask inputs read 14.2 ps against 28.3 ps flat at SS.
+The arrival is now taken behind the clock pin of the view.
 
 With that mended, the SS inputs agreed within 1.5 ps, but the outputs of
 ``out_*`` read 78.1 ps against 50.2 ps flat and those of ``mask_*`` 97.8 ps
