@@ -145,6 +145,11 @@ $(CORE_LAYOUT)/8_cts.odb:       $(CORE_LAYOUT)/7_scan_stitch.odb flow/common/clo
 $(CORE_LAYOUT)/9_route.odb:     $(CORE_LAYOUT)/8_cts.odb flow/common/clock_balance.tcl
 $(CORE_LAYOUT)/10_eco.odb:      $(CORE_LAYOUT)/9_route.odb flow/common/clock_balance.tcl flow/common/eco.tcl
 
+# The router's results repeat exactly only at a fixed thread count. The top
+# was closed at 6, which leaves room for a tile run beside it.
+CORE_LAYOUT_THREADS = 6
+$(CORE_LAYOUT)/%: private LAYOUT_THREADS = $(CORE_LAYOUT_THREADS)
+
 $(CORE_LAYOUT)/%.odb: flow/rr_core/%.tcl $(CORE_SCRIPTS)
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) $<
@@ -353,6 +358,7 @@ core-own-checks:
 	  if $(MAKE) --no-print-directory $(CORE_CHECKS)/$$check.txt > $(CORE_CHECKS)/$$check.log 2>&1; then \
 	    result=PASS; else result=FAIL; failed=1; fi; \
 	  lines=$$(grep -hE "^(PASS|FAIL) " $(CORE_CHECKS)/$$check.log); \
+	  if ! echo "$$lines" | grep -q "^PASS"; then result=FAIL; failed=1; fi; \
 	  first=$$(echo "$$lines" | grep -m1 "^FAIL" || true); \
 	  printf "%-5s %-17s %3d PASS %3d FAIL %4d s  %s\n" $$result $$check \
 	    $$(echo "$$lines" | grep -c "^PASS") $$(echo "$$lines" | grep -c "^FAIL") \

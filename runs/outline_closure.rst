@@ -77,6 +77,29 @@ strip had stayed nearly empty. Global routing then began with 9,186 tracks
 of overflow and ended with 6 tracks on 3 gcell edges, which detailed
 routing cleared.
 
+The table gives both arrangements at placement and global route (SS setup
+and FF hold with ideal clocks at placement, propagated on global routes).
+
+=================================  ========================  ========================
+Figure                             26 um strip, 12 um east   40 um strip, 24 um east
+=================================  ========================  ========================
+Core                               429.19 x 397.44 um        413.48 x 412.56 um
+Setup at SS, placement             +13.2 ps                  +0.3 ps
+Utilization, placement             61.3%                     61.3%
+Overflow, first global routes      30,301 tracks             9,186 tracks
+Overflow, last global routes       0, after 266 clock NDRs   6 tracks on 3 edges
+                                   were dropped
+Setup at SS, global routes         +6.5 ps                   +1.3 ps
+Hold at FF, global routes          -7.6 ps                   +10.0 ps
+Detailed routing                   8,596 after 6 passes,     0
+                                   stopped
+=================================  ========================  ========================
+
+The worst endpoints at placement moved from the output unit's fill flags
+(+13.2 ps) to the column feeds of the bottom-row tiles (+0.3 ps on
+u_tile_8/par_data), whose wire runs from the head of the channel down the
+whole array. Both met setup after the tree and its repair.
+
 A first routed layout of this arrangement stacked the band macros 2.208 um
 above the kernel-grid macros, because the step to the track grid rounded a
 whole multiple up. The floorplan check failed on those gaps, which its
