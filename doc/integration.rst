@@ -349,6 +349,15 @@ SDC            func, shift            constraints of each mode
 The corners are those of the kit: SS at 0.63 V and 100 C, TT at 0.70 V and
 25 C, FF at 0.77 V and 0 C.
 
+The timing views hold the arcs of both modes, because they are written with
+the case on scan_en lifted and the scan ports' func-mode false paths taken
+back. The SDCs carry no driving cells on the ports, like the views, and
+their port budgets count from a reference register inside the level, so
+they apply to the netlist rather than to the Liberty view alone. The top's
+Liberty view, placed in a wrapper under the top's constraints, gives the
+worst slack of every interface within 10 ps of flat timing of the routed
+netlists, setup at SS and hold at FF in both modes.
+
 10.2 Estimates
 --------------
 

@@ -90,61 +90,13 @@ listed in [tools/README.rst](tools/README.rst).
 ## Hand-off
 
 `make handoff` builds the hand-off set of both levels under
-`build/handoff/rr_tile` and `build/handoff/rr_core`, reads every view back
-and compares the top's own timing view with flat timing. It runs
-`tile-final` and `core-final` first where their results are out of date.
-Each level's set holds the files listed in the table below.
-
-| File | Content |
-|---|---|
-| `LEVEL.gds` | merged layout, with empty SRAM cells |
-| `LEVEL.lef` | abstract |
-| `LEVEL.v` | routed netlist without fill and tap cells |
-| `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` | timing view at SS, TT and FF |
-| `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | parasitics at each corner |
-| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode |
-
-Each corner's Liberty and SPEF and each mode's SDC are written in a session
-of their own. The timing views hold the arcs of both modes, because they
-are written with the case on scan_en lifted and the scan ports' func-mode
-false paths taken back. The SDCs carry no driving cells on the ports, like
-the timing views. Their port budgets name a reference register inside the
-level, so they apply to the netlist and not to the Liberty view alone.
-
-Every view is read back once in a fresh session. OpenROAD links the
-netlist against the technology, cell and SRAM LEFs, the tile's hand-off LEF
-for the top, and the level's own LEF, whose pins must match the netlist's
-ports. OpenSTA reads each corner's Liberty, where every port must have a
-pin, with the netlist and that corner's SPEF, which must annotate every
-driver that has loads. It also reads each mode's SDC on the netlist. KLayout
-opens the GDS, which must hold one top cell with as many instances of each
-master as the final DEF places. A session that ends in error, or whose
-reader reports an object not found or a black box, fails the target.
-`make handoff-broken` runs the same read-back on five copies of the tile's
-set with one fault each (a master renamed, a pin renamed, a SPEF net
-deleted, an SDC port renamed and a GDS cell renamed), and passes only when
-every copy fails for its own reason.
-
-For the timing check, rr_core is instantiated from `rr_core_<corner>.lib`
-in a wrapper with the same ports under `constraints/rr_core.sdc`. The worst
-slack on the inputs and on the outputs of each interface (`mask_*`, `out_*`,
-the AHB `h*` ports and `scan_*`) is compared with flat timing of the routed
-netlists with every tile's parasitics, setup at SS and hold at FF, in both
-modes. The port budgets count from a register near the mean clock arrival,
-which the view hides, so that register's flat arrival, less the clock's
-arrival at the view's pin, is added to every port delay of the wrapper.
-Paths between core_clk and hclk are left out, because their bounds ignore
-clock latency, which a view cannot do. The flat figure also credits the
-clock path that the reference register shares with a port register (up to
-25.9 ps at FF). The view cannot give that credit and is pessimistic by it,
-so the gap is taken against flat timing without the credit, and the credit
-is reported beside it.
-
-The tolerance is 10 ps (`HANDOFF_TOLERANCE_PS`). The largest gap on the
-current layouts is 3.3 ps, while a wrapper without the SDC's derates read
-the SS outputs 28 to 30 ps optimistic, which the tolerance catches. The
-figures go to `build/handoff/report.txt`, and the run is recorded in
-[runs/handoff.rst](runs/handoff.rst).
+`build/handoff/` (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and
+an SDC for each mode, func and shift), reads every view back once in a fresh
+session, and times the top from its own Liberty view against flat timing of
+the routed netlists, within 10 ps by interface. `make handoff-broken` shows
+the read-back failing on five broken copies. The views are described in
+section 10 of the integration notes, and the read-back and the comparison
+in [runs/handoff.rst](runs/handoff.rst).
 
 ## Repository
 
