@@ -103,6 +103,34 @@ def shared_rng(name, lanes):
     return random.Random("%s/L%d" % (name, lanes))
 
 
+# Every case but the workload and reload renders on one grid of three
+# samples, which the straddle case loads in full. The top sample holds the
+# off-centre tap in kernel 0 and small taps in the other kernels, for the
+# shift and off-centre cases. The two below are random at full scale.
+STRADDLE_LOW = 13
+STRADDLE_HIGH = 14
+OFFCENTRE_TAP = 300
+SMALL_TAP_LIMIT = 8
+
+
+def top_sample_kernels(rng):
+    single = ([0] * rr.TAPS, [0] * rr.TAPS)
+    single[0][rr.tap_number(0, 0)] = OFFCENTRE_TAP
+    return [single] + [random_taps(rng, SMALL_TAP_LIMIT)
+                       for _ in range(rr.KERNELS - 1)]
+
+
+def shared_grid(case):
+    rng = shared_rng("straddle_grid", case.lanes)
+    grid = {STRADDLE_LOW: [random_taps(rng, TAP_LIMIT)
+                           for _ in range(rr.KERNELS)],
+            STRADDLE_HIGH: [random_taps(rng, TAP_LIMIT)
+                            for _ in range(rr.KERNELS)],
+            STRADDLE_HIGH + 1: top_sample_kernels(rng)}
+    for q in case.samples_used():
+        case.kernels[q] = grid[q]
+
+
 def intensities(results):
     return [i for result in results for row in result.intensities for i in row]
 
@@ -135,25 +163,26 @@ def case_workload(lanes):
     return case
 
 
-def blocks_geometry(case, fresh_samples):
-    """Both cases take their kernels from one seed. reload then draws new
-    kernels for its lower sample only, so a bench run that renders it after
-    blocks rewrites that sample's grid and keeps the upper one."""
+def blocks_geometry(case, fresh_kernels):
+    """Both cases run at the lower straddle bracket on its grid. reload then
+    draws a new kernel 0 for its lower sample, so a bench run that renders it
+    after blocks rewrites one slice of that sample's grid words."""
     for p in case.run_passes():
-        case.set_pass_samples(p, lambda j: 3)
-    case.random_kernels(rng=shared_rng("blocks", case.lanes))
-    for q in case.samples_used()[:fresh_samples]:
-        case.kernels[q] = [random_taps(case.rng, TAP_LIMIT)
-                           for _ in range(rr.KERNELS)]
+        case.set_pass_samples(p, lambda j: STRADDLE_LOW)
+    shared_grid(case)
+    if fresh_kernels:
+        low = case.samples_used()[0]
+        case.kernels[low] = ([random_taps(case.rng, TAP_LIMIT)] +
+                             case.kernels[low][1:])
     return case
 
 
 def case_blocks(lanes):
-    return blocks_geometry(Case("blocks", "blocks", lanes, 6, 2), 0)
+    return blocks_geometry(Case("blocks", "blocks", lanes, 3, 1), False)
 
 
 def case_reload(lanes):
-    return blocks_geometry(Case("reload", "reload", lanes, 6, 2), 1)
+    return blocks_geometry(Case("reload", "reload", lanes, 3, 1), True)
 
 
 def case_straddle(lanes):
@@ -170,36 +199,46 @@ def case_straddle(lanes):
     columns = rr.pass_columns(lanes, last)
     case.set_entry(columns[0], w=1023)
     case.set_entry(columns[-1], w=0)
-    case.random_kernels()
+    shared_grid(case)
     return case
 
 
 def case_row_end(lanes):
     case = Case("row_end", "row_end", lanes, 5, 3)
     for p in case.run_passes():
-        case.set_pass_samples(p, lambda j: 10)
-    case.random_kernels()
+        case.set_pass_samples(p, lambda j: STRADDLE_LOW)
+    shared_grid(case)
     return case
 
 
 AMPLITUDES = [0, 1, 2, 3, 4, 6, 8, 12, 16, 32, 64, 255]
-SMALL_SIGNAL_SAMPLE = 0
 
 
-def small_signal_case(name, lanes, shift, run_length=3):
+def top_bracket(case):
+    """Every pass at the upper straddle bracket with blend weight 0, so the
+    outputs come from the top sample alone and the sample below only has to
+    be known."""
+    for p in case.run_passes():
+        case.set_pass_samples(p, lambda j: STRADDLE_HIGH)
+        for c in rr.pass_columns(case.lanes, p):
+            case.set_entry(c, w=0)
+    shared_grid(case)
+
+
+def small_signal_case(name, lanes, shift):
     """Small taps and a mask whose pixel amplitude ramps up along the band,
-    so a fixed small shift gives low, mid-range and saturated outputs."""
-    case = Case(name, name, lanes, run_length, run_length)
+    so a fixed small shift gives low, mid-range and saturated outputs.
+    Kernel 0 of the top sample is the off-centre tap, which would saturate
+    every pixel above 1, so it is weighed 0 here."""
+    case = Case(name, name, lanes, 2, 2)
     case.shift = shift
-    case.weights = [4095] + [case.rng.randint(2048, 4095)
-                             for _ in range(rr.KERNELS - 1)]
+    case.weights = [0, 4095] + [case.rng.randint(2048, 4095)
+                                for _ in range(rr.KERNELS - 2)]
     for row in case.image.rows:
         for i in range(len(row)):
             amplitude = AMPLITUDES[i * len(AMPLITUDES) // len(row)]
             row[i] = case.rng.randint(0, amplitude)
-    for p in case.run_passes():
-        case.set_pass_samples(p, lambda j: SMALL_SIGNAL_SAMPLE)
-    case.random_kernels(8, shared_rng("small_signal", lanes))
+    top_bracket(case)
 
     outputs = [rr.round_output(i, shift) for i in intensities(case.render())]
     saturated = sum(v == SATURATED for v in outputs) / len(outputs)
@@ -218,31 +257,16 @@ def case_shift1(lanes):
 
 
 def case_short(lanes):
-    return small_signal_case("short", lanes, 1, 2)
-
-
-OFFCENTRE_TAP = 300
-FULL_SCALE_SAMPLE = 5
-
-
-def full_scale_kernels(case):
-    """Kernel 0 holds the single off-centre tap and kernels 1 to 5 are
-    random at full scale. shiftmax weighs them all, offcentre only kernel 0."""
-    rng = shared_rng("full_scale", case.lanes)
-    for q in case.samples_used():
-        single = ([0] * rr.TAPS, [0] * rr.TAPS)
-        single[0][rr.tap_number(0, 0)] = OFFCENTRE_TAP
-        case.kernels[q] = [single] + [random_taps(rng, TAP_LIMIT)
-                                      for _ in range(rr.KERNELS - 1)]
+    return small_signal_case("short", lanes, 1)
 
 
 def case_shiftmax(lanes):
-    case = Case("shiftmax", "shiftmax", lanes, 3, 3)
+    case = Case("shiftmax", "shiftmax", lanes, 2, 2)
     case.shift = 63
     case.weights = [4095] * rr.KERNELS
     for p in case.run_passes():
-        case.set_pass_samples(p, lambda j: FULL_SCALE_SAMPLE)
-    full_scale_kernels(case)
+        case.set_pass_samples(p, lambda j: STRADDLE_LOW)
+    shared_grid(case)
     return case
 
 
@@ -262,13 +286,11 @@ def offcentre_pixels(case):
 
 
 def case_offcentre(lanes):
-    case = Case("offcentre", "offcentre", lanes, 4, 2)
+    case = Case("offcentre", "offcentre", lanes, 2, 1)
     case.image.fill(lambda: 0)
     for y, x, value in offcentre_pixels(case):
         case.image.set(y, x, value)
-    for p in case.run_passes():
-        case.set_pass_samples(p, lambda j: FULL_SCALE_SAMPLE)
-    full_scale_kernels(case)
+    top_bracket(case)
     case.weights = [1] + [0] * (rr.KERNELS - 1)
     case.saturation_limit = 0
     case.stretch = False

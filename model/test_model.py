@@ -345,11 +345,12 @@ class Runs(unittest.TestCase):
         for address, value in gen_cases.setup_writes(case):
             core.write(address, value)
         changed = core.run(beats).passes
-        self.assertEqual(changed[0].intensities, direct[0].intensities)
-        self.assertEqual(changed[1].intensities, direct[1].intensities)
-        self.assertNotEqual(changed[2].intensities[0][0],
-                            direct[2].intensities[0][0])
-        self.assertEqual(changed[2].index, block.first_pass)
+        first = block.first_pass - case.first_pass
+        for p in range(first):
+            self.assertEqual(changed[p].intensities, direct[p].intensities)
+        self.assertNotEqual(changed[first].intensities[0][0],
+                            direct[first].intensities[0][0])
+        self.assertEqual(changed[first].index, block.first_pass)
 
     def test_offcentre_positions(self):
         case = gen_cases.case_offcentre(8)
@@ -369,7 +370,7 @@ class Runs(unittest.TestCase):
                         found[(row, c)] = value
         self.assertEqual(found, expected)
         self.assertEqual(len(expected), 5)
-        self.assertIn((0, 2016), expected)
+        self.assertIn((0, 2032), expected)
         self.assertIn((11, 2047), expected)
 
 
@@ -562,7 +563,7 @@ class Generator(unittest.TestCase):
             self.assertEqual(addresses[0], addresses[1])
             self.assertNotEqual(data[0], data[1])
             kept = sum(a == b for a, b in zip(data[0], data[1]))
-            self.assertEqual(kept, len(data[0]) // 2)
+            self.assertEqual(len(data[0]) - kept, rr.TAPS)
             masks = [hex_lines(os.path.join(out, name, "mask.hex"))
                      for name in ("blocks", "reload")]
             self.assertEqual(len(masks[0]), len(masks[1]))
@@ -605,6 +606,28 @@ class Generator(unittest.TestCase):
             lines = hex_lines(os.path.join(out, "shiftmax", "out.hex"))
             self.assertTrue(all(int(line, 16) & 0xFFFFFFFF == 0
                                 for line in lines))
+
+    def test_shared_grid(self):
+        for lanes, (out, records) in self.records.items():
+            grid = {}
+            for line in hex_lines(os.path.join(out, "straddle", "setup.hex")):
+                if line[:1] >= "8":
+                    grid[line[:4]] = line[4:]
+            self.assertEqual(len(grid), 3 * 484)
+            for name in ("row_end", "blocks", "shift0", "shift1", "short",
+                         "shiftmax", "offcentre"):
+                for line in hex_lines(os.path.join(out, name, "setup.hex")):
+                    if line[:1] >= "8":
+                        self.assertEqual(grid[line[:4]], line[4:], name)
+            for name in ("shift0", "shift1", "short", "offcentre"):
+                first = records[name]["FIRST_PASS"] * lanes
+                for line in hex_lines(os.path.join(out, name, "setup.hex")):
+                    address, data = int(line[:4], 16), int(line[4:], 16)
+                    if 0x4000 <= address < 0x5000:
+                        g, z = (address >> 4) & 0xFF, (address >> 2) & 3
+                        for half in (0, 1):
+                            if 8 * g + 2 * z + half >= first:
+                                self.assertEqual((data >> (16 * half)) & 0x3FF, 0, name)
 
     def test_files_against_naive_reading(self):
         for lanes, name in ((8, "straddle"), (5, "straddle"), (7, "row_end"),
