@@ -61,10 +61,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stall+blocks",
-      "+test=shift+ahb+fabric_reset+reset_min+reset_in_transfer",
-      "+test=straddle",
-      "+test=row_end+core_reset"
+      "+test=straddle+row_end+core_reset+shift+stall+blocks+ahb+fabric_reset+reset_min+reset_in_transfer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1777,7 +1777,7 @@ module rr_core_tb;
   task automatic test_row_end();
     start_bench();
 
-    // The tile check runs beside the case's set-up writes.
+    // The tile check runs beside the case's render.
     tile_check_start = 1'b1;
     run_case("row_end", 1'b1);
     while (!tile_check_done) begin
@@ -2300,8 +2300,7 @@ module rr_core_tb;
   // Test: output stall and slow mask input
   // ==========================================================================
 
-  // Three blocks of two passes, so both band buffers turn over under the
-  // slow mask input.
+  // Three blocks, so both band buffers turn over under the slow mask input.
   task automatic test_stall();
     start_bench();
     load_case("blocks");
