@@ -12,8 +12,8 @@ BENCH_RTL      = $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv) $(wildcar
 BENCH_MODELS  := tb/models/ICGx2_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 BENCH_FILES    = $(filter-out tb/rr_core_tb.sv,$(wildcard tb/rr_core_tb*.sv)) tb/rr_core_tb.sv
 BENCH_SOURCES  = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
-BENCH_RUNS    := workload stall+blocks shift+ahb+fabric_reset+reset_min+reset_in_transfer \
-                 straddle row_end+core_reset
+BENCH_RUNS    := workload \
+                 straddle+row_end+core_reset+shift+stall+blocks+ahb+fabric_reset+reset_min+reset_in_transfer
 BENCH_PERIOD  := 0.7407
 BENCH_SEEDS   := 1 2 3
 BENCH_CORES   := 4
