@@ -580,6 +580,35 @@ module rr_core_tb;
     end
   endtask
 
+  // Queued accesses go out back to back and are judged once the bus is idle.
+  // Callers run at a falling hclk edge.
+  task automatic queue_write(input logic [15:0] addr, input logic [31:0] data);
+    int id;
+    ahb_push(1'b1, addr, data, SIZE_WORD, TRANS_NONSEQ, id);
+    model_write(addr, data);
+  endtask
+
+  task automatic queue_read(input logic [15:0] addr, output int id);
+    ahb_push(1'b0, addr, 32'h0, SIZE_WORD, TRANS_NONSEQ, id);
+  endtask
+
+  function automatic void check_writes_from(input int first);
+    for (int id = first; id < ahb_issued; id++) begin
+      if (ahb_result[id % AHB_SLOTS] != RESULT_OKAY) begin
+        report_error($sformatf("queued write %0d answered %s, expected OKAY", id - first,
+                               result_name(ahb_result[id % AHB_SLOTS])));
+      end
+    end
+  endfunction
+
+  function automatic void check_read(input int id, input logic [15:0] addr, input logic [31:0] expected);
+    if (ahb_result[id % AHB_SLOTS] != RESULT_OKAY) begin
+      report_error($sformatf("read %04h answered %s, expected OKAY", addr, result_name(ahb_result[id % AHB_SLOTS])));
+    end else if (ahb_rdata[id % AHB_SLOTS] !== expected) begin
+      report_error($sformatf("read %04h returned %08h, expected %08h", addr, ahb_rdata[id % AHB_SLOTS], expected));
+    end
+  endfunction
+
   // Drives one transfer from the current falling hclk edge, with the queued
   // master off. Test code drives pins only at falling edges, because the
   // simulator runs nonblocking assignments of initial blocks as blocking ones.
@@ -1354,42 +1383,69 @@ module rr_core_tb;
   endtask
 
   task automatic check_settings();
+    int          id   [16];
+    logic [31:0] held [16];
+    ahb_idle();
+    @(negedge hclk);
     for (int index = 4; index < 14; index++) begin
       if (is_setting(index)) begin
-        read_expect(16'(index * 4), reg_image[index]);
+        queue_read(16'(index * 4), id[index]);
+        held[index] = reg_image[index];
+      end
+    end
+    ahb_idle();
+    for (int index = 4; index < 14; index++) begin
+      if (is_setting(index)) begin
+        check_read(id[index], 16'(index * 4), held[index]);
       end
     end
   endtask
 
   // A few known words of each memory, first and last written.
   task automatic check_memory_sample();
-    int checked;
-    checked = 0;
-    for (int i = 0; i < 1024 && checked < 2; i++) begin
+    logic [15:0] addr [6];
+    int          id   [6];
+    int          count;
+    count = 0;
+    for (int i = 0; i < 1024 && count < 2; i++) begin
       if (wmap_known[i]) begin
-        read_model(WMAP_BASE + 16'(i * 4));
-        checked++;
+        addr[count] = WMAP_BASE + 16'(i * 4);
+        count++;
       end
     end
-    checked = 0;
-    for (int i = 8191; i >= 0 && checked < 2; i--) begin
+    for (int i = 8191; i >= 0 && count < 4; i--) begin
       if (kgrid_known[i]) begin
-        read_model(KGRID_BASE + 16'(i * 4));
-        checked++;
+        addr[count] = KGRID_BASE + 16'(i * 4);
+        count++;
       end
     end
-    checked = 0;
-    for (int i = 0; i < 8192 && checked < 2; i++) begin
+    for (int i = 0; i < 8192 && count < 6; i++) begin
       if (kgrid_known[i]) begin
-        read_model(KGRID_BASE + 16'(i * 4));
-        checked++;
+        addr[count] = KGRID_BASE + 16'(i * 4);
+        count++;
       end
+    end
+    ahb_idle();
+    @(negedge hclk);
+    for (int i = 0; i < count; i++) begin
+      queue_read(addr[i], id[i]);
+    end
+    ahb_idle();
+    for (int i = 0; i < count; i++) begin
+      check_read(id[i], addr[i], model_value(addr[i]));
     end
   endtask
 
   task automatic check_after_core_reset();
-    read_expect(ADDR_STATUS, 32'h0);
-    read_expect(ADDR_CTRL, 32'h0);
+    int status_id;
+    int ctrl_id;
+    ahb_idle();
+    @(negedge hclk);
+    queue_read(ADDR_STATUS, status_id);
+    queue_read(ADDR_CTRL, ctrl_id);
+    ahb_idle();
+    check_read(status_id, ADDR_STATUS, 32'h0);
+    check_read(ctrl_id, ADDR_CTRL, 32'h0);
     check_settings();
     check_memory_sample();
   endtask
@@ -1930,10 +1986,14 @@ module rr_core_tb;
   // known and only the target is written again.
   task automatic prepare_transfer(input int kind, input int iteration);
     logic [15:0] word;
+    int          first;
     word = (iteration % 2) ? KGRID_BASE + 16'(((iteration / 2) % 8) * 'h1000 + 'h250) :
                              WMAP_BASE + 16'(((iteration / 2) % 4) * 85 * 16);
     transfer_old = pattern(16'(iteration), 32'h5A00_0000);
     transfer_new = pattern(16'(iteration), 32'hC300_0000);
+    ahb_idle();
+    @(negedge hclk);
+    first = ahb_issued;
     if (kind == 0 || kind == 2) begin
       transfer_target = ADDR_WEIGHT3;
       transfer_old    = transfer_old & register_mask(11);
@@ -1941,28 +2001,19 @@ module rr_core_tb;
       if (transfer_new == transfer_old) begin
         transfer_new = ~transfer_old & register_mask(11);
       end
-      write_expect(transfer_target, transfer_old, 1'b0);
+      queue_write(transfer_target, transfer_old);
     end else begin
       transfer_target = word + 16'(4 * (iteration % 4));
       for (int slice = 0; slice < 4; slice++) begin
         if (!model_known(word + 16'(slice * 4))) begin
-          write_expect(word + 16'(slice * 4), pattern(word + 16'(slice * 4), 32'h0F0F_0000), 1'b0);
+          queue_write(word + 16'(slice * 4), pattern(word + 16'(slice * 4), 32'h0F0F_0000));
         end
       end
-      write_expect(transfer_target, transfer_old, 1'b0);
+      queue_write(transfer_target, transfer_old);
     end
-    write_expect(ADDR_WEIGHT5, 32'h0000_05A5, 1'b0);
-  endtask
-
-  // Slices of the target word other than the target itself keep their values.
-  task automatic check_neighbours();
-    logic [15:0] word;
-    word = {transfer_target[15:4], 4'h0};
-    for (int slice = 0; slice < 4; slice++) begin
-      if (word + 16'(slice * 4) != transfer_target) begin
-        read_model(word + 16'(slice * 4));
-      end
-    end
+    queue_write(ADDR_WEIGHT5, 32'h0000_05A5);
+    ahb_idle();
+    check_writes_from(first);
   endtask
 
   task automatic reset_during_transfer(input logic fabric, input int kind, input int offset, input int iteration);
@@ -1977,6 +2028,12 @@ module rr_core_tb;
     logic        taken_in_reset;
     logic [31:0] value;
     logic [31:0] rdata;
+    logic [15:0] neighbour    [4];
+    int          neighbour_id [4];
+    int          target_id;
+    int          weight_id;
+    int          id_id;
+    int          passes_id;
 
     prepare_transfer(kind, iteration);
     write = (kind < 2);
@@ -2035,9 +2092,33 @@ module rr_core_tb;
       report_error($sformatf("hresetn at offset %0d: transfer answered ERROR", offset));
     end
 
+    // Read-back of the target, its neighbours and the settings in one burst
+    @(negedge hclk);
+    if (write) begin
+      queue_read(transfer_target, target_id);
+      if (kind == 1) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          neighbour[slice] = {transfer_target[15:4], 4'h0} + 16'(slice * 4);
+          if (neighbour[slice] != transfer_target) begin
+            queue_read(neighbour[slice], neighbour_id[slice]);
+          end
+        end
+      end
+    end
+    queue_read(ADDR_WEIGHT5, weight_id);
+    queue_read(ADDR_ID, id_id);
+    if (!fabric) begin
+      queue_read(ADDR_PASSES, passes_id);
+    end
+    ahb_idle();
+
     // Effect of a write
     if (write) begin
-      read_word(transfer_target, value);
+      value = ahb_rdata[target_id % AHB_SLOTS];
+      if (ahb_result[target_id % AHB_SLOTS] != RESULT_OKAY) begin
+        report_error($sformatf("read %04h answered %s, expected OKAY", transfer_target,
+                               result_name(ahb_result[target_id % AHB_SLOTS])));
+      end
       if (kind == 0 && !fabric) begin
         if (value !== 32'h0) begin
           report_error($sformatf("core reset at offset %0d: WEIGHT3 reads %08h, expected its reset value", offset,
@@ -2059,7 +2140,11 @@ module rr_core_tb;
       end
       model_write(transfer_target, value);
       if (kind == 1) begin
-        check_neighbours();
+        for (int slice = 0; slice < 4; slice++) begin
+          if (neighbour[slice] != transfer_target) begin
+            check_read(neighbour_id[slice], neighbour[slice], model_value(neighbour[slice]));
+          end
+        end
       end
     end else if (result == RESULT_OKAY) begin
       if (rdata !== transfer_old && !(kind == 2 && !fabric && rdata === 32'h0)) begin
@@ -2068,11 +2153,11 @@ module rr_core_tb;
       end
     end
 
-    // Settings and the next access
-    read_expect(ADDR_WEIGHT5, fabric ? 32'h0000_05A5 : 32'h0);
-    read_expect(ADDR_ID, {ID_CODE, 8'(lanes)});
+    // Settings
+    check_read(weight_id, ADDR_WEIGHT5, fabric ? 32'h0000_05A5 : 32'h0);
+    check_read(id_id, ADDR_ID, {ID_CODE, 8'(lanes)});
     if (!fabric) begin
-      read_expect(ADDR_PASSES, 32'(326 / lanes));
+      check_read(passes_id, ADDR_PASSES, 32'(326 / lanes));
     end
   endtask
 
