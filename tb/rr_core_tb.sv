@@ -26,7 +26,6 @@ module rr_core_tb;
   localparam int    KERNELS      = 6;
   localparam string CASE_ROOT    = "tests/cases/";
   localparam string SHORT_CASE   = "short";
-  localparam string BLOCK_CASE   = "row_end";
 
   // Core resets this many cycles ahead of a burst that is due
   localparam int RESULT_RESET_LEADS [3] = '{20, 32, 44};
@@ -2261,7 +2260,7 @@ module rr_core_tb;
   task automatic test_core_reset();
     int burst;
     start_bench();
-    load_case(BLOCK_CASE);
+    load_case(SHORT_CASE);
     write_setup(1'b0);
     analyse_run();
     burst = ROWS * pass_row_beats[0];
