@@ -49,10 +49,7 @@
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
-      "+test=stall+blocks",
-      "+test=shift+ahb+fabric_reset+reset_min+reset_in_transfer",
-      "+test=straddle",
-      "+test=row_end+core_reset"
+      "+test=straddle+row_end+core_reset+shift+stall+blocks+ahb+fabric_reset+reset_min+reset_in_transfer"
     ],
     "timescale": "1ns/1ps"
   },
