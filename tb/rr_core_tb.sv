@@ -2010,7 +2010,10 @@ module rr_core_tb;
       end
       queue_write(transfer_target, transfer_old);
     end
-    queue_write(ADDR_WEIGHT5, 32'h0000_05A5);
+    // WEIGHT5 marks which reset acted. Only a core reset clears it.
+    if (reg_image[13] != 32'h0000_05A5) begin
+      queue_write(ADDR_WEIGHT5, 32'h0000_05A5);
+    end
     ahb_idle();
     check_writes_from(first);
   endtask
@@ -2070,7 +2073,9 @@ module rr_core_tb;
       model_core_reset();
     end
     ahb_wait(id);
-    wait_core_reset_window();
+    if (!fabric) begin
+      wait_core_reset_window();
+    end
 
     result         = ahb_result[id % AHB_SLOTS];
     rdata          = ahb_rdata[id % AHB_SLOTS];
@@ -2314,11 +2319,12 @@ module rr_core_tb;
     int          result;
     logic [31:0] rdata;
 
-    // Both together from power-on
+    // Both together from power-on, as every test starts. The first run is
+    // then cut by core_rst_n alone, mid-pass.
     start_bench();
-    run_case(SHORT_CASE, 1'b0);
-
-    // core_rst_n alone, mid-pass
+    load_case(SHORT_CASE);
+    write_setup(1'b0);
+    analyse_run();
     begin_run(1'b0);
     wait_out_beats(1);
     wait_core_cycles(pass_cycles[0] / 3);
