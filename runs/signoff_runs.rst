@@ -157,3 +157,59 @@ Hold FF             +8.8 ps                         +8.8 ps
 IR drop VDD         2.525%                          2.34%
 Bench note          53 s                            68 s
 ==================  ==============================  ==============================
+
+8 rr_core, bench runs on the straddle grid
+==========================================
+
+Most of the bench's time went into kernel-grid writes. Each set-up write
+keeps the fabric clock running for about 8.5 hclk cycles, and with both
+clocks running the simulator covered 3.6 us of simulated time a second,
+against 5.7 us with core_clk alone (row_end run of commit 588dd37). The
+five runs loaded 15 grid samples of 484 writes each, because each run
+loaded the grids of its own cases.
+
+The cases were regenerated so that every case but the workload and reload
+takes its kernels from the three samples that the straddle case loads
+(Daroca-RR test cases, section 3). Every test but the workload now shares
+one run, which loads that grid once. Blocks, the shift cases and offcentre
+render two or three passes instead of three to six, and reload rewrites
+one slice of 121 grid words instead of 484 words. The core reset test
+runs on the short case, reset_min cuts its first run with its core reset
+instead of rendering it first, and the read-backs after resets go out as
+one burst. Every test keeps its checks. The workload run is unchanged and
+prints ``FIGURE pass_cycles 1452.0`` as before.
+
+The figures after the change come from
+``signoff run signoff/rr_core.toml --only bench,coverage,mutants`` at
+commit eaa5d25, and those before from the bench check alone at commit
+588dd37::
+
+    PASS  bench        6 of 6 items passed, 133 s
+    PASS  coverage     3 of 3 items passed, 170 s
+    PASS  mutants      2 of 2 items passed, 1076 s
+    - Verilator: $finish at 113us; walltime 22.281 s; speed 5.050 us/s
+    - Verilator: $finish at 39us; walltime 9.581 s; speed 4.052 us/s
+
+The table compares both.
+
+==========================  ======================  ======================
+Figure                      Commit 588dd37          Commit eaa5d25
+==========================  ======================  ======================
+Bench runs                  5                       2
+Simulated time              248 us                  151 us
+Kernel-grid set-up writes   7,260                   about 3,030
+Bench runs in all           51 s                    31.9 s
+Workload run                8.0 s                   9.6 s
+Lines covered               99.5%                   99.5%
+Branches covered            98.8%                   98.8%
+Mutants caught              28 of 30, 18 of 20      28 of 30, 18 of 20
+==========================  ======================  ======================
+
+The time of a run moves with the load of the machine. The unchanged
+workload run took 7.1 s to 9.6 s in the four bench checks made during this
+change, and the whole bench took 30.0 s to 34.3 s in them. The tile's
+bench check, which runs the same two runs, took 26.8 s at commit eaa5d25
+on a quieter machine. The same four mutants survive, and their arguments
+in the open items were checked again against the RTL and the interface.
+The gate-level runs and the tile's whole sign-off, with its coverage and
+mutants, were not run again.

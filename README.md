@@ -20,10 +20,9 @@ PASS in a whole sign-off run started at commit 56e215e (tile) and 9850dd3
 project's own checks across the hierarchy pass on the same layouts. The RTL
 is frozen at commit c3c3a08 (see section 14 of the plan). Items that stay
 open, each with its figure and reason, are listed in
-[signoff/pending](signoff/pending): the testbench's total run time, which
-is still above the 40 s that the specification allows, the cell count
-above the planned 340,000, the 2.16 um gaps between stacked kernel-grid
-SRAMs, and four top-level mutants that survive with a written argument.
+[signoff/pending](signoff/pending): the cell count above the planned
+340,000, the 2.16 um gaps between stacked kernel-grid SRAMs, and four
+top-level mutants that survive with a written argument.
 
 The table gives the targets against the measured figures. The figures come
 from the two whole sign-off runs named above and from the project's own
@@ -44,7 +43,7 @@ unchanged tile layout.
 | Pass period, sustained workload | 1,452 cycles | 1,452 | 1,452 | bench `test=workload` |
 | Line and branch coverage | 90% | 99.7%, 95.8% | 99.5%, 98.8% | sign-off `coverage` |
 | Mutants caught | 85% | 30 of 30, 20 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Bench time, all runs | 40 s | 48 s | 53 s to 68 s (machine load) | sign-off `bench` note (missed) |
+| Bench time, all runs | 40 s | 26.8 s | 31.9 s | sign-off `bench`, commit eaa5d25 (Sign-off runs of the core, section 8) |
 | DRC, LVS, router violations | 0 | pass, pass, 0 | pass, pass, 0 | sign-off `drc`, `lvs`, `routing` |
 | Placed cells (planned about 340,000) | | 26,206 a tile | 49,719 top, 364,191 in all | final stage reports |
 | Utilization | 66% tile, 62% top | 60.6% | 59.4% | flow/check_utilization.py |
