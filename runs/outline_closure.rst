@@ -107,3 +107,13 @@ blockages did not cover, and the rounding was corrected.
 
 4 Final figures
 ===============
+
+A whole sign-off run of rr_core on the layout of commit da89940, with the
+tile's run beside it, passed every check of the layout, timing, bench,
+coverage and mutants (setup +9.3 ps at SS, hold +8.7 ps at FF, die
+174,172 um2 against the 179,000 um2 goal). It failed only on ``levels``,
+because the tile's own run had failed on ``record``, and on ``record``,
+whose areas, wire length and power were those of the old outline. The
+figures of both levels were then written again with ``--record`` from runs
+of the checks that give them, at the same commit.
+

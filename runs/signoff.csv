@@ -1,28 +1,28 @@
 name,figure,value
 rr_core,bench_pass_cycles,1452
-rr_core,cell_area_um2,7996.26
-rr_core,core_area_um2,191873
-rr_core,die_area_um2,195681
+rr_core,cell_area_um2,7494.98
+rr_core,core_area_um2,170584
+rr_core,die_area_um2,174172
 rr_core,excepted_endpoints,1338
 rr_core,exceptions,10
 rr_core,hold_slack_ns,0.008802
 rr_core,max_delays_ns,6.74
 rr_core,period_ns,0.7407
-rr_core,power_mw,242.445
+rr_core,power_mw,237.623
 rr_core,setup_slack_ns,0.009735
 rr_core,synth_cells,22836
 rr_core,timed_endpoints,51024
-rr_core,wire_length_um,723154
+rr_core,wire_length_um,674399
 rr_tile,bench_pass_cycles,1452
-rr_tile,cell_area_um2,4197.06
-rr_tile,core_area_um2,6992.71
-rr_tile,die_area_um2,7250.49
+rr_tile,cell_area_um2,4148.99
+rr_tile,core_area_um2,6307.89
+rr_tile,die_area_um2,6552.84
 rr_tile,excepted_endpoints,0
 rr_tile,exceptions,1
 rr_tile,hold_slack_ns,0.009662
 rr_tile,period_ns,0.7407
-rr_tile,power_mw,7.53486
+rr_tile,power_mw,7.18835
 rr_tile,setup_slack_ns,0.022837
 rr_tile,synth_cells,22778
 rr_tile,timed_endpoints,20806
-rr_tile,wire_length_um,163431
+rr_tile,wire_length_um,154237
