@@ -150,13 +150,15 @@ ci-early:
 	signoff run signoff/rr_tile.toml --early build/rr_tile/layout/6_place.def --out $(CI_OUT)/rr_tile_early
 	signoff run signoff/rr_core.toml --early build/rr_core/layout/6_place.def --out $(CI_OUT)/rr_core_early
 
-# Whole sign-off of both levels, tile first. RELEASE=1 applies the release
-# bars to both runs.
+# Whole sign-off of both levels, tile first. The top is made in a make of
+# its own, which finds the tile's views. RELEASE=1 applies the release bars
+# to both runs.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS  = -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release)
 
 signoff:
-	$(MAKE) tile-final core-final tile-scan core-scan reset-check
+	$(MAKE) tile-final
+	$(MAKE) core-final tile-scan core-scan reset-check
 	signoff run signoff/rr_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/rr_tile
 	signoff run signoff/rr_core.toml $(SIGNOFF_FLAGS) --out build/signoff/rr_core
 	$(MAKE) core-own-checks
