@@ -66,7 +66,11 @@ $(TILE_ABSTRACT)/rr_tile_%.lib: $(TILE_LAYOUT)/final.odb flow/rr_tile/12_abstrac
 	@mkdir -p $(@D)
 	LAYOUT_CORNER=$* $(LAYOUT_RUN) flow/rr_tile/12_abstract.tcl
 
-$(TILE_ABSTRACT)/rr_tile_%.spef: $(TILE_ABSTRACT)/rr_tile_%.lib
+# Each corner's SPEF is written with its Liberty. A pattern rule without a
+# recipe would cancel the rule rather than name the side effect, so these
+# are static rules with an empty recipe.
+$(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/rr_tile_$(corner).spef): \
+  $(TILE_ABSTRACT)/rr_tile_%.spef: $(TILE_ABSTRACT)/rr_tile_%.lib ;
 $(TILE_ABSTRACT)/rr_tile.lef $(TILE_ABSTRACT)/rr_tile.v: $(TILE_ABSTRACT)/rr_tile_slow.lib
 
 # One SDC a mode, each in a session of its own
@@ -208,7 +212,8 @@ $(CORE_VIEWS_DIR)/rr_core_%.lib: $(CORE_LAYOUT)/final.odb flow/rr_core/12_views.
 	@mkdir -p $(@D)
 	LAYOUT_CORNER=$* $(LAYOUT_RUN) flow/rr_core/12_views.tcl
 
-$(CORE_VIEWS_DIR)/rr_core_%.spef: $(CORE_VIEWS_DIR)/rr_core_%.lib
+$(foreach corner,$(TILE_CORNERS),$(CORE_VIEWS_DIR)/rr_core_$(corner).spef): \
+  $(CORE_VIEWS_DIR)/rr_core_%.spef: $(CORE_VIEWS_DIR)/rr_core_%.lib ;
 $(CORE_VIEWS_DIR)/rr_core.lef $(CORE_VIEWS_DIR)/rr_core.v: $(CORE_VIEWS_DIR)/rr_core_slow.lib
 
 $(CORE_VIEWS_DIR)/rr_core_%.sdc: $(CORE_LAYOUT)/final.odb flow/rr_core/13_sdc.tcl $(CORE_SCRIPTS)
