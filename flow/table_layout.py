@@ -257,8 +257,7 @@ def supply_rows(level, abstract):
 def bump_rows(bumps_path, die):
     config = tomllib.loads(read_text(bumps_path, "bump feed points"))
     sources = config.get("power", {}).get("sources", {})
-    x_first = (die[0] - (bump_sources.BUMP_COLUMNS - 1) * bump_sources.BUMP_PITCH) / 2.0
-    y_first = (die[1] - (bump_sources.BUMP_ROWS - 1) * bump_sources.BUMP_PITCH) / 2.0
+    columns, bump_rows_count, x_first, y_first = bump_sources.bump_array(die)
     half = bump_sources.PAD / 2.0
     rows = []
     for parity, net in enumerate(SUPPLY):
@@ -268,8 +267,8 @@ def bump_rows(bumps_path, die):
         bumps = 0
         straps = []
         used = 0
-        for row in range(bump_sources.BUMP_ROWS):
-            for column in range(bump_sources.BUMP_COLUMNS):
+        for row in range(bump_rows_count):
+            for column in range(columns):
                 if (row + column) % 2 != parity:
                     continue
                 x_centre = x_first + column * bump_sources.BUMP_PITCH

@@ -50,16 +50,22 @@ def read_grid(def_path):
     return die, straps
 
 
-def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: bump_sources.py GRID.def")
-    die, straps = read_grid(sys.argv[1])
+def bump_array(die):
+    """Columns, rows and the first bump's centre of the array on a die."""
     columns = int((die[0] - PAD) // BUMP_PITCH) + 1
     rows = int((die[1] - PAD) // BUMP_PITCH) + 1
     if min(columns, rows) < 2:
         sys.exit("bump_sources: the die holds fewer than two bumps a side")
     x_first = (die[0] - (columns - 1) * BUMP_PITCH) / 2.0
     y_first = (die[1] - (rows - 1) * BUMP_PITCH) / 2.0
+    return columns, rows, x_first, y_first
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: bump_sources.py GRID.def")
+    die, straps = read_grid(sys.argv[1])
+    columns, rows, x_first, y_first = bump_array(die)
 
     points = {"VDD": [], "VSS": []}
     for row in range(rows):
