@@ -64,7 +64,7 @@ one run share the memory contents that they load.
      - medium
      - A registered scan_en at the tile pins breaks capture.
      - core_clk, scan_en and scan_in are not registered at the tile pins.
-     - scan shift simulations of both routed levels with a capture cycle (``make tile-scan core-scan``), in the release run of commit b48efde
+     - scan shift simulations of both routed levels with a capture cycle (``make tile-scan core-scan``), in the release run of commit 65537ee
    * - R9
      - low
      - East-west buses cannot cross the tile columns on M7.
@@ -74,12 +74,12 @@ one run share the memory contents that they load.
      - high
      - A 200 ps tile share of the insertion limit is too small.
      - 320 ps to a tile clock pin, 280 ps inside a tile, 50 ps margin; 40 ps of the skew is the tile's.
-     - the tile's clock check and the clock check across the hierarchy on the routed levels, in the release run of commit b48efde
+     - the tile's clock check and the clock check across the hierarchy on the routed levels, in the release run of commit 65537ee
    * - R11
      - medium
      - A 2.0% top share of the IR limit is too small with point feeds.
      - Tile 0.5%, top 2.5%, fed at bump footprints with wider straps over the macro columns.
-     - sign-off ``ir`` at both levels and the IR sum over the levels, in the release run of commit b48efde
+     - sign-off ``ir`` at both levels and the IR sum over the levels, in the release run of commit 65537ee
    * - R12
      - medium
      - The outlines leave no room for the tree and repair.
@@ -126,7 +126,7 @@ specification.
      - medium
      - The top's IR analysis had no current for the twelve tiles.
      - The top's analysis is loaded with each tile's power from the workload.
-     - sign-off ``ir`` of the top, loaded with each tile's workload power, in the release run of commit b48efde
+     - sign-off ``ir`` of the top, loaded with each tile's workload power, in the release run of commit 65537ee
    * - C4
      - medium
      - Mask beats could be stored with an old block size, and settings could change during a run.

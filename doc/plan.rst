@@ -428,7 +428,7 @@ Scan                       scan_en, ``scan_*``        south
 
 The core is fed by flip-chip bumps on a 50 um checkerboard centred on the
 die, VDD and VSS alternating, each with a 16 um pad. The array holds as many
-columns and rows as fit with every pad on the die, nine by eight on the
+columns and rows as fit with every pad on the die, nine by nine on the
 current die.
 The top's grid is built from the layers below.
 
@@ -478,7 +478,11 @@ Signal layers           M1 to M6  M1 to M7
 The top's clock tree is balanced over the 12 tile clock pins. The top's own
 registers and the SRAM clock pins hang on the register tree and are delayed
 to match a tile pin's latency plus the tile's internal latency. The split of
-the 650 ps limit leaves 50 ps of margin.
+the 650 ps limit leaves 50 ps of margin. On the routed top of the release
+the tree reaches the tile clock pins at 325.6 to 366.0 ps at SS, up to
+46 ps over the top's share, while the tile takes 249.2 ps of its 280, so
+the latest flop of the core is at 607.2 ps. The whole-core limit is the
+one that is checked.
 
 The layout flow repairs setup at the top to a margin of 25 ps, because
 sign-off's extraction read the column feeds in the channels up to 23 ps

@@ -105,8 +105,8 @@ above the kernel-grid macros, because the step to the track grid rounded a
 whole multiple up. The floorplan check failed on those gaps, which its
 blockages did not cover, and the rounding was corrected.
 
-4 Final figures
-===============
+4 Sign-off of the new layouts
+=============================
 
 A whole sign-off run of rr_core on the layout of commit da89940, with the
 tile's run beside it, passed every check of the layout, timing, bench,
@@ -116,4 +116,38 @@ because the tile's own run had failed on ``record``, and on ``record``,
 whose areas, wire length and power were those of the old outline. The
 figures of both levels were then written again with ``--record`` from runs
 of the checks that give them, at the same commit.
+
+A dry run of ``make signoff`` (``make -n``) ran the own checks' summary for
+real, because its recipe calls make. It deleted the check results and
+reported every check as passed with nothing run. The summary now fails a
+check that printed no PASS line.
+
+5 Final figures
+===============
+
+The final figures come from the release run of commit 65537ee, whose
+layouts are those of commit da89940 (Sign-off runs of the core, section 9). The
+table gives them by class of violation, as counted by the sign-off command
+and the project's own checks.
+
+============================  ======================  ======================
+Class                         rr_tile                 rr_core
+============================  ======================  ======================
+Setup at SS, both modes       0 (+31.6 ps)            0 (+9.3 ps)
+Hold at FF, both modes        0 (+9.1 ps)             0 (+8.7 ps)
+Flat setup, hold                                      0 (+9.2 ps, +10.0 ps)
+Slew, capacitance, fanout     0                       0
+Router violations             0                       0
+DRC beyond stock rules        0                       0
+LVS shorts, opens             0, 0                    0, 0
+IR drop over the limit        0 (0.43%)               0 (1.94%)
+Clock insertion, skew         0 (249.2, 34.6 ps)      0 (607.2, 74.9 ps)
+Utilization within 1 point    66.4%                   61.6%
+Die area goal                 6,552.8 of 6,800 um2    174,172 of 179,000 um2
+============================  ======================  ======================
+
+The top's tree reaches the tile clock pins at 325.6 to 366.0 ps at SS, up
+to 46 ps over the 320 ps share that the plan gives the top, while the tile
+takes 249.2 ps of its 280. Only the whole-core limit of 650 ps is checked,
+and it holds.
 

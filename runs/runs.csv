@@ -26,3 +26,8 @@ cts,rr_core,11.4,,10.0,,,,,b99a10b
 route,rr_core,-0.8,,1.1,0,0,,,b99a10b
 final,rr_core,3.9,0.0,10.1,0,0,113924.2,49719,b99a10b
 final,rr_core,3.9,0.0,10.1,0,0,113924.2,49719,7113657
+place,rr_tile,40.8,0.0,,,,,23392,65537ee
+final,rr_tile,28.0,0.0,10.0,1,0,4185.4,25891,65537ee
+place,rr_core,0.3,0.0,,,,,39371,65537ee
+route,rr_core,8.3,,9.1,6,0,,,65537ee
+final,rr_core,8.3,0.0,10.2,6,0,105029.7,44903,65537ee

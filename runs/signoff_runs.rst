@@ -213,3 +213,49 @@ on a quieter machine. The same four mutants survive, and their arguments
 in the open items were checked again against the RTL and the interface.
 The gate-level runs and the tile's whole sign-off, with its coverage and
 mutants, were not run again.
+
+9 Release 1.0, both levels from a clean checkout of commit 65537ee
+===================================================================
+
+Release 1.0 was made from a clean checkout of commit 65537ee, with an
+empty build folder, by::
+
+    make signoff RELEASE=1
+
+which synthesized both levels, laid them out (the tile at 8 threads and the
+top at 6), simulated a shift through every scan chain, ran the four-state
+reset check, ran ``signoff run --release`` on rr_tile and then on rr_core,
+and ended with the project's own checks. Both routed layouts were equal
+byte for byte to those of the closure runs at commit da89940. Both levels
+ended in SIGNOFF PASS under the release bars::
+
+    SIGNOFF PASS rr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rr_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed (excerpts in ``runs/excerpts``). The table gives the
+main figures.
+
+==========================  ======================  ======================
+Figure                      rr_tile                 rr_core
+==========================  ======================  ======================
+Setup at SS, func           +31.6 ps                +9.3 ps
+Hold at FF                  +9.1 ps                 +8.7 ps
+IR drop                     0.43%                   1.94% VDD, 1.87% VSS
+Port register skew          14.6 ps                 15.3 ps
+Clock slew at TT            41.9 ps                 25.3 ps
+Power at TT                 7.19 mW                 237.6 mW
+Die                         6,552.8 um2             174,171.6 um2
+Routed cells                25,891                  44,903
+Coverage                    99.7%, 95.8%            99.5%, 98.8%
+Mutants                     30 of 30, 20 of 20      28 of 30, 18 of 20
+Bench runs                  36.3 s                  33.1 s
+==========================  ======================  ======================
+
+Flat timing across the hierarchy gave +9.2 ps of setup at SS and +10.0 ps
+of hold at FF, the clock reached the latest flop at 607.2 ps with 74.9 ps
+of skew, the IR drop summed over the levels to 2.37%, and every tile's
+register file held 610.1 um2 with +172.9 ps of setup at SS and +73.6 ps of
+hold at FF on its read paths. The bench times are the sign-off command's
+own measure on a machine with one sign-off run at a time. DRC ran on 36 of
+the tile's 72 windows, as the command draws them, and the SRAMs were taken
+as their LEF pins.

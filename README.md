@@ -15,52 +15,67 @@ integration-tables` makes from the current layouts and sign-off reports.
 
 <img src="doc/images/rr_core_routed.png" alt="rr_core after routing" width="360">
 
-## Status
+## Release 1.0
 
-Both levels are **signed off**: rr_tile and rr_core each ended in SIGNOFF
-PASS in a whole sign-off run started at commit 56e215e (tile) and 9850dd3
-(core), on the layouts that `make` builds from those commits, and the
-project's own checks across the hierarchy pass on the same layouts. The RTL
-is frozen at commit c3c3a08 (see section 14 of the plan). Items that stay
-open, each with its figure and reason, are listed in
-[signoff/pending](signoff/pending): the cell count above the planned
-340,000, the 2.16 um gaps between stacked kernel-grid SRAMs, and four
-top-level mutants that survive with a written argument.
+Release 1.0 is commit 65537ee. From a clean checkout of that commit,
+`make signoff RELEASE=1` rebuilt both levels from the RTL to GDS and ran the
+sign-off command with its release bars on each. rr_tile and rr_core both
+ended in **SIGNOFF PASS**, and the project's own checks across the hierarchy
+passed on the same layouts, so the core is **signed off** at the
+specification's outline: the tile at 66.4% in a 57.24 x 114.48 um die and
+the top at 61.6% in a 417.80 x 416.88 um die. The RTL is frozen at commit
+c3c3a08 (plan, section 14). The run is recorded in section 9 of
+"Sign-off runs of the core" ([runs/signoff_runs.rst](runs/signoff_runs.rst)),
+with excerpts of both reports and of the own checks
+in [runs/excerpts](runs/excerpts).
 
-The table gives the targets against the measured figures. The figures come
-from the two whole sign-off runs named above and from the project's own
-checks and stage reports on the layouts of commit 9850dd3 (core) and the
-unchanged tile layout.
+These items stay open in [signoff/pending](signoff/pending), none of which
+is a check of the sign-off command:
+
+- Four top-level mutants survive, each with a written argument that it
+  cannot show at the core ports: two register-file entries that no lane
+  reads at 8 lanes, an output-shift decode fault whose wrong value the run
+  start always overwrites, and a one-cycle start delay that the
+  specification leaves free. The release bars (85% of the 30 drawn and
+  70% of the 20 in control logic) are met with 28 and 18.
+- The flat checks across the hierarchy use the timer that the team's
+  layout tool includes, because OpenROAD 26Q2 leaves up to 1,104 tile-pin
+  drivers without parasitics when the tiles' SPEFs are read by path.
+
+The table gives the targets against the measured figures, all from the
+release run of commit 65537ee unless the source names another.
 
 | Target | Limit | rr_tile | rr_core | Source |
 |---|---|---|---|---|
-| Setup slack at SS, func | >= 0 | +22.8 ps | +9.7 ps | sign-off `slack` |
-| Hold slack at FF | >= 0 | +9.7 ps | +8.8 ps | sign-off `slack` |
-| Setup slack at SS after placement | >= -37 ps | +43.7 ps | +50.5 ps | placement stage report |
-| Flat setup and hold across the hierarchy, SS and FF | >= 0 | | +0.3 ps setup, +10.1 ps hold | flow/check_hierarchy_timing.tcl |
-| Clock insertion, core_clk pin to any flop | 650 ps | 228.4 ps (tile budget 280) | 568.8 ps, tiles included | flow/check_clock_hierarchy.tcl |
-| Clock skew over every flop | 120 ps | 37.2 ps (tile budget 40) | 88.0 ps | flow/check_clock_hierarchy.tcl |
-| Port register skew against the mean arrival | 37 ps | pass | 24.8 ps | sign-off `clocks` |
-| Static IR drop | 0.5% tile, 2.5% top, 3% in all | 0.44% | 2.34%; 2.78% over both levels | sign-off `ir`, flow/check_ir_sum.py |
-| Power, workload at TT | | 7.535 mW | 242.4 mW, tiles included | sign-off `power` |
+| Setup slack at SS, func | >= 0 | +31.6 ps | +9.3 ps | sign-off `slack` |
+| Hold slack at FF | >= 0 | +9.1 ps | +8.7 ps | sign-off `slack` |
+| Setup slack at SS after placement | >= -37 ps | +40.8 ps | +0.3 ps | placement stage report |
+| Flat setup and hold across the hierarchy, SS and FF | >= 0 | | +9.2 ps setup, +10.0 ps hold | flow/check_hierarchy_timing.tcl |
+| Clock insertion, core_clk pin to any flop | 650 ps | 249.2 ps (tile budget 280) | 607.2 ps, tiles included | flow/check_clock_hierarchy.tcl |
+| Clock skew over every flop | 120 ps | 34.6 ps (tile budget 40) | 74.9 ps | flow/check_clock_hierarchy.tcl |
+| Port register skew against the mean arrival | 37 ps | 14.6 ps | 15.3 ps | sign-off `clocks` |
+| Static IR drop | 0.5% tile, 2.5% top, 3% in all | 0.43% | 1.94% VDD, 1.87% VSS; 2.37% over both levels | sign-off `ir`, flow/check_ir_sum.py |
+| Power, workload at TT | | 7.19 mW | 237.6 mW, tiles included | sign-off `power` |
 | Pass period, sustained workload | 1,452 cycles | 1,452 | 1,452 | bench `test=workload` |
 | Line and branch coverage | 90% | 99.7%, 95.8% | 99.5%, 98.8% | sign-off `coverage` |
-| Mutants caught | 85% | 30 of 30, 20 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Bench time, all runs | 40 s | 26.8 s | 31.9 s | sign-off `bench`, commit eaa5d25 (Sign-off runs of the core, section 8) |
+| Mutants caught | 85% and 70% at release | 30 of 30, 20 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Bench time, all runs | 40 s | 36.3 s | 33.1 s | sign-off `bench` note |
 | DRC, LVS, router violations | 0 | pass, pass, 0 | pass, pass, 0 | sign-off `drc`, `lvs`, `routing` |
-| Placed cells (planned about 340,000) | | 26,206 a tile | 49,719 top, 364,191 in all | final stage reports |
-| Utilization | 66% tile, 62% top | 60.6% | 59.4% | flow/check_utilization.py |
+| Die area | 6,800 um2 tile, 179,000 um2 top | 6,552.8 um2 | 174,171.6 um2 | sign-off `goals` |
+| Utilization, routed | 66% tile, 62% top, within one point | 66.4% | 61.6% | flow/check_utilization.py |
+| Routed cells | | 25,891 a tile | 44,903 top, 355,595 in all | sign-off `placement` |
 | SLVT share of cells | 28% | 0% | 0%, 0% overall | flow/check_slvt.py |
-| Register file, each tile | no exceptions | 616.1 um2, read paths +170.5 ps SS, +73.6 ps hold FF | | flow/check_regfile.tcl |
+| Register file, each tile | no exceptions | 610.1 um2 in each of the 12 instances, read paths +172.9 ps SS, +73.6 ps hold FF | | flow/check_regfile.tcl |
 | Scan shift through every chain | pass | 2 chains pass | 32 chains pass | make tile-scan, core-scan |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff run` |
+| Sign-off verdict, release bars | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff run --release` |
 
 The scan ports are timed for setup in shift mode only, because no
-flip-flop reads SI while scan_en is 0 (plan, section 12.1); the scan port
-check proves this on both routed netlists. The SRAMs have typical-only timing views and no layout in the kit, so
-figures on paths through them are estimates, and their cells are empty in
-the GDS. The core's IR figures rest on the SRAM power estimates of the
-specification (5 mW and 3 mW a macro).
+flip-flop reads SI while scan_en is 0 (plan, section 12.1). The scan port
+check proves this on both routed netlists. The SRAMs have typical-only
+timing views and no layout in the kit, so figures on paths through them are
+estimates, and their cells are empty in the GDS. The core's power and IR
+figures rest on the SRAM power estimates of the specification (5 mW and
+3 mW a macro).
 
 ## Building and testing
 
