@@ -93,7 +93,10 @@ both levels and then `make core-own-checks`, the project's own checks
 across the hierarchy (flat timing, clock, register file, utilization,
 channels, SLVT share, IR sum, and the scan port check behind the scan
 ports' func-mode exceptions). `make tile-scan core-scan` simulate a shift
-through every scan chain of both levels.
+through every scan chain of both levels. `make signoff RELEASE=1` applies
+the release bars to both sign-off runs, and `make integration-tables` makes
+the tables of the integration notes again from the current build and
+sign-off reports.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, with OpenROAD, KLayout, Verilator, Python 3 and the ASAP7
