@@ -487,7 +487,9 @@ one that is checked.
 The layout flow repairs setup at the top to a margin of 25 ps, because
 sign-off's extraction read the column feeds in the channels up to 23 ps
 slower than the flow's own (sign-off run on the layout of commit 56e215e).
-The tile keeps 10 ps of setup and hold margin.
+On the release layout the flow read +8.3 ps and sign-off +9.3 ps at SS,
+because the repair could not reach the margin on the bottom-row column
+feeds. The tile keeps 10 ps of setup and hold margin.
 
 Port budgets at the top count from the mean clock arrival at the registers:
 300 ps each way on the mask interface, 370 ps on the output interface and
