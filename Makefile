@@ -64,6 +64,7 @@ counts: $(TILE_NETLIST) $(CORE_NETLIST)
 include tools/tools.mk
 -include flow/layout.mk
 include flow/tables.mk
+-include flow/eco.mk
 -include tools/layout.mk
 -include tools/bench.mk
 -include tools/scan.mk

@@ -86,6 +86,9 @@ Offset   Name        Access  Reset               Fields
 0x0004   CTRL        WO      0                   bit 0 START (write 1); reads 0
 0x0008   STATUS      RO/W1C  0                   bit 0 BUSY (RO), bit 1 DONE (RO),
                                                  bit 8 SAMPLE_ERR (W1C)
+0x000C   CLIPPED     RO      0                   bits 14:0, full-scale intensities of
+                                                 the current or last run (release 1.1;
+                                                 reserved in release 1.0)
 0x0010   PASSES      RW      floor(326 / L)      bits 6:0, passes a block
 0x0014   FIRST_PASS  RW      0                   bits 8:0, first pass of the run
 0x0018   SHIFT       RW      0                   bits 5:0, output shift ``n``
@@ -111,6 +114,24 @@ has been accepted. DONE is set at that point and cleared by the next START.
 SAMPLE_ERR is set when a weight-map entry with ``s`` = 15 is used, and
 cleared by writing 1 to bit 8 of STATUS, which is allowed at any time.
 
+CLIPPED exists from release 1.1; in release 1.0 offset 0x000C is reserved as
+stated below. Bits 14:0 count the intensities of the current or last run that
+left the core at full scale (0xFFFF), whether the value saturated or was
+exact. Bits 31:15 read 0. A beat counts when it is accepted on the output
+port (``out_valid`` and ``out_ready`` both 1 at a core_clk edge). It carries
+two intensities, so it adds 0, 1 or 2, and a beat that waits on
+back-pressure counts once, at the edge that accepts it. An inactive column
+reads 0 and never counts. A beat accepted at core_clk edge ``n`` is in
+CLIPPED from edge ``n + 1`` on: the count lags the port by one core_clk
+cycle, and a read whose data is captured at edge ``m`` gives the beats
+accepted up to edge ``m - 2``. The last beat of a run sets DONE at the same edge that adds it to the
+count, so whenever DONE reads 1, CLIPPED holds the run's final count. A run
+renders one strip, at most 2,048 x 12 = 24,576 intensities, so the count
+never wraps and has no saturation. The START that begins a run clears the
+count, at the edge that clears DONE, and so does core reset; fabric reset
+leaves it unchanged. Reads are allowed at any time. A write to CLIPPED is
+ignored and answered OKAY, as a write to ID is.
+
 2.3 Memory map
 --------------
 
@@ -125,8 +146,8 @@ Address          Memory        Decoding
                                slice ``haddr[3:2]``
 ===============  ============  =====================================================
 
-Offsets 0x000C and 0x001C in the register range are reserved. They read 0,
-ignore writes and answer OKAY. Every other address outside 0x0000-0x0037 is
+Offset 0x001C in the register range is reserved, and so is 0x000C in
+release 1.0. A reserved offset reads 0, ignores writes and answers OKAY. Every other address outside 0x0000-0x0037 is
 unmapped. A write replaces
 its slice and leaves the other 96 bits of the word unchanged. An access to
 either memory while BUSY is 1 is answered with ERROR and has no effect.
@@ -238,6 +259,13 @@ AHB write to a setting while running     ERROR, no effect
 START while running                      ERROR, no effect
 Two host writes to one word              in AHB order, each a read-modify-write
 Parameter write and tap_pass together    the write applies to the next pass
+CLIPPED read while beats are accepted    the count of the beats accepted up to
+                                         two edges before the read's capture
+                                         edge (release 1.1)
+CLIPPED write                            ignored, OKAY (release 1.1)
+START and a full-scale strobe together   cannot meet: START is taken only while
+                                         BUSY is 0, after the run's last beat
+                                         has been counted (release 1.1)
 =======================================  ==========================================
 
 6 Resets
@@ -248,7 +276,8 @@ Parameter write and tap_pass together    the write applies to the next pass
 
 Asserting core_rst_n resets the render logic, the register block (settings
 to their reset values, flags cleared), the band writer (both buffers empty),
-the output unit (both slots empty) and the tiles. The memories keep their
+the output unit (both slots empty) and the tiles. From release 1.1 it also
+clears CLIPPED. The memories keep their
 contents. The hclk side keeps running. From the third core_clk edge after
 core_rst_n falls until at least the third edge after it rises,
 ``mask_ready`` and ``out_valid`` are 0, since both come straight from
@@ -265,7 +294,8 @@ dropped.
 hresetn low at an hclk edge sets the hclk side idle at that edge, with
 ``hreadyout`` 1 and ``hresp`` 0. A transfer in its data phase is abandoned. A
 memory or register write that had already been passed to core_clk can take
-effect. Rendering, the streams and the settings are not affected. An access
+effect. Rendering, the streams and the settings are not affected, nor, from
+release 1.1, CLIPPED. An access
 in the first hclk cycle after hresetn rises is taken and carried out.
 
 6.3 Accesses in flight
