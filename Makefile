@@ -65,6 +65,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include flow/tables.mk
 -include flow/eco.mk
+-include tools/eco.mk
 -include tools/layout.mk
 -include tools/bench.mk
 -include tools/scan.mk

@@ -109,7 +109,10 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 # ----------------------------------------------------------------------------
 # RTL
 # ----------------------------------------------------------------------------
-set rtl_options [list -top $level -parameter LANES=[dict get $settings lanes]]
+set rtl_options [list -top $level]
+if {[dict get $settings lanes] ne "-"} {
+  lappend rtl_options -parameter LANES=[dict get $settings lanes]
+}
 foreach dir $include_dirs {
   lappend rtl_options -include $dir
 }
