@@ -51,3 +51,38 @@ $(foreach module,$(ECO_PATCH_MODULES),$(eval $(call eco_patch_rule,$(module))))
 .PHONY: eco-synth eco-patch
 eco-synth: $(ECO_NETLIST) $(ECO_DIR)/synth/eqcheck/pass
 eco-patch: $(ECO_PATCH_NETLISTS)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO's laid-out netlist with the patched RTL
+# ----------------------------------------------------------------------------
+# The reference leaves out scan_out, which the RTL ties low and the chains
+# drive, and the check holds scan_en at 0.
+ECO_EQUIVALENCE_DIR = $(ECO_DIR)/layout_eqcheck
+ECO_REFERENCE_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                      $(SYNTH_MACRO_LIBS) $(TILE_ABSTRACT)/rr_tile_slow.lib
+
+$(ECO_EQUIVALENCE_DIR)/reference.v: $(ECO_SRC)/.applied $(TILE_ABSTRACT)/rr_tile_slow.lib
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top rr_core $(addprefix --lib ,$(ECO_REFERENCE_LIBS)) --remove-port scan_out \
+	  -o $@ --findings $(@D)/reference.found $(ECO_RTL) > $(@D)/reference.log 2>&1 \
+	  || { tail -20 $(@D)/reference.log; exit 1; }
+
+$(ECO_EQUIVALENCE_DIR)/eqcheck/pass: $(ECO_LAYOUT)/final.v $(ECO_EQUIVALENCE_DIR)/reference.v tools/eqcheck.sh
+	EQCHECK="$(EQCHECK)" EQCHECK_NETLIST=$(ECO_LAYOUT)/final.v EQCHECK_REFERENCE=$(ECO_EQUIVALENCE_DIR)/reference.v \
+	  tools/eqcheck.sh $(ECO_EQUIVALENCE_DIR) rr_core "core_clk hclk" "L R SL" $(EQCHECK_WALL_S) $(THREADS) \
+	  $(SYNTH_MACRO_LIBS) $(TILE_ABSTRACT)/rr_tile_slow.lib
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_EQUIVALENCE_DIR)/eqcheck/pass
+
+# A copy whose read data bit 0 takes bit 1 of the count's read must fail.
+$(ECO_EQUIVALENCE_DIR)/broken/eqcheck/fail: $(ECO_LAYOUT)/final.v $(ECO_EQUIVALENCE_DIR)/reference.v tools/eqcheck.sh
+	@mkdir -p $(@D)
+	sed 's/\.D(eco_read_data_0)/.D(eco_read_data_1)/' $< > $(ECO_EQUIVALENCE_DIR)/broken/final.v
+	! grep -q "\.D(eco_read_data_0)" $(ECO_EQUIVALENCE_DIR)/broken/final.v
+	! EQCHECK="$(EQCHECK)" EQCHECK_NETLIST=$(ECO_EQUIVALENCE_DIR)/broken/final.v \
+	  EQCHECK_REFERENCE=$(ECO_EQUIVALENCE_DIR)/reference.v EQCHECK_WORK_NAME=broken/eqcheck \
+	  tools/eqcheck.sh $(ECO_EQUIVALENCE_DIR) rr_core "core_clk hclk" "L R SL" $(EQCHECK_WALL_S) $(THREADS) \
+	  $(SYNTH_MACRO_LIBS) $(TILE_ABSTRACT)/rr_tile_slow.lib
+	grep -q "Verdict: NOT-EQUIVALENT" $(@D)/run.log
+	touch $@

@@ -22,12 +22,34 @@ lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 # eqcheck refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real path with its inputs one folder below.
 real_dir=$(realpath "$synth_dir")
-work=$real_dir/eqcheck
+work=$real_dir/${EQCHECK_WORK_NAME:-eqcheck}
 rm -rf "$work"
 mkdir -p "$work/in/lib"
 
-cp "$real_dir/reference.v" "$real_dir/reference.v.boxes" "$real_dir/$level.v" "$work/in/"
-cp -r "$real_dir/stages" "$work/in/stages"
+# A laid-out netlist is compared in place of the synthesized one when
+# EQCHECK_NETLIST names it, against EQCHECK_REFERENCE, without the synthesis
+# hints. Its scan outputs, which the RTL ties low, are taken off a copy, and
+# scan_en is held at 0.
+netlist=${EQCHECK_NETLIST:-$real_dir/$level.v}
+reference=${EQCHECK_REFERENCE:-$real_dir/reference.v}
+cp "$reference" "$work/in/reference.v"
+cp "$reference.boxes" "$work/in/reference.v.boxes"
+if [[ -n ${EQCHECK_NETLIST:-} ]]; then
+  python3 - "$netlist" "$work/in/$level.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+header = re.search(r"^module \w+ \(([^;]*)\);", text, re.M)
+ports = [port.strip() for port in header.group(1).split(",") if port.strip() != "scan_out"]
+text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
+text = re.sub(r"^(\s*)output (\[\d+:0\] scan_out;)", r"\1wire \2", text, count=1, flags=re.M)
+open(sys.argv[2], "w").write(text)
+PYTHON
+  grep -q "wire \[[0-9]*:0\] scan_out;" "$work/in/$level.v" \
+    || { echo "eqcheck.sh: scan_out not taken off $netlist" >&2; exit 1; }
+else
+  cp "$netlist" "$work/in/$level.v"
+  cp -r "$real_dir/stages" "$work/in/stages"
+fi
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -61,7 +83,7 @@ done
 # netlist, so such findings need golden_x: dont_care.
 golden_x=free
 if awk '$1 ~ /^(x|undriven|full_case|parallel_case)$/ { found = 1 } END { exit !found }' \
-     "$real_dir/reference.found"; then
+     "${reference%.v}.found"; then
   golden_x=dont_care
 fi
 
@@ -82,7 +104,11 @@ clock_list=($clocks)
   if (( ${#clock_list[@]} > 1 )); then
     echo "control_rule: off"
   fi
-  echo "hints: ['in/stages']"
+  if [[ -n ${EQCHECK_NETLIST:-} ]]; then
+    echo "constants: {scan_en: 0}"
+  else
+    echo "hints: ['in/stages']"
+  fi
   echo "budget_wall_s: $wall_s"
   echo "threads: $threads"
   echo "report_json: report.json"
