@@ -152,13 +152,24 @@ ci-early:
 	signoff run signoff/rr_tile.toml --early build/rr_tile/layout/6_place.def --out $(CI_OUT)/rr_tile_early
 	signoff run signoff/rr_core.toml --early build/rr_core/layout/6_place.def --out $(CI_OUT)/rr_core_early
 
-# Whole sign-off of both levels, tile first. The top is made in a make of
-# its own, which finds the tile's views. RELEASE=1 applies the release bars
-# to both runs.
+# Whole sign-off of the current release, 1.1: rr_tile, then the ECO of
+# rr_core on the routed 1.0 top, then the own checks on the ECO database.
+# Each level is made in a make of its own, which finds the views of the one
+# before. RELEASE=1 applies the release bars to both runs.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS  = -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release)
 
 signoff:
+	$(MAKE) tile-final
+	$(MAKE) core-final tile-scan core-scan reset-check
+	$(MAKE) eco eco-sources eco-reset-check
+	signoff run signoff/rr_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/rr_tile
+	signoff run signoff/rr_core_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/rr_core-eco
+	$(MAKE) eco-checks
+
+# Release 1.0 as it was signed off: rr_tile and the 1.0 top.
+.PHONY: signoff-1.0
+signoff-1.0:
 	$(MAKE) tile-final
 	$(MAKE) core-final tile-scan core-scan reset-check
 	signoff run signoff/rr_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/rr_tile

@@ -115,3 +115,111 @@ $(ECO_VIEWS_DIR)/rr_core_%.sdc: $(ECO_LAYOUT)/final.odb flow/rr_core/13_sdc.tcl 
 .PHONY: eco eco-final
 eco-final: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.gds $(ECO_VIEWS)
 eco: eco-final
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO database
+# ----------------------------------------------------------------------------
+# The core's own checks run on the ECO's folder. The ECO adds the top row
+# check, the scan shift of every chain, the equivalence of the laid-out
+# netlist with the patched RTL, and the hash of the rebuilt 1.0 top, each
+# with a broken input that must fail.
+ECO_CHECKS = $(ECO_DIR)/checks
+ECO_BROKEN = $(ECO_DIR)/broken
+
+$(ECO_CHECKS)/top_rows.txt: $(ECO_LAYOUT)/final.def flow/check_top_rows.py
+	@mkdir -p $(@D) $(ECO_BROKEN)
+	$(PYTHON_EXE) flow/check_top_rows.py --def $< > $@.tmp
+	awk '/^ *- eco_count_/ && !moved { sub(/\( [0-9-]+ [0-9-]+ \)/, "( 200000 414450 )"); moved = 1 } { print }' \
+	  $< > $(ECO_BROKEN)/top_rows.def
+	! $(PYTHON_EXE) flow/check_top_rows.py --def $(ECO_BROKEN)/top_rows.def > $(ECO_BROKEN)/top_rows.txt
+	grep -q "^FAIL  top rows: 1 logic cells" $(ECO_BROKEN)/top_rows.txt
+	echo "PASS  top rows: a copy with one patch cell moved into the top row pair fails" >> $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# The routed 1.0 top must be rebuilt byte for byte.
+$(ECO_CHECKS)/release_1v0.txt: build/rr_core/layout/final.def eco/release_1v0.sha256
+	@mkdir -p $(@D) $(ECO_BROKEN)
+	sha256sum -c eco/release_1v0.sha256 > $@.tmp 2>&1 \
+	  && sed -i 's/^/PASS  1.0 rebuild: /' $@.tmp || { sed 's/^/FAIL  1.0 rebuild: /' $@.tmp; exit 1; }
+	sed 's/^\([0-9a-f]\)/0/' eco/release_1v0.sha256 > $(ECO_BROKEN)/release_1v0.sha256
+	! sha256sum -c $(ECO_BROKEN)/release_1v0.sha256 > /dev/null 2>&1
+	echo "PASS  1.0 rebuild: a changed hash fails" >> $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# Every chain is shifted through on the ECO's netlist, and a copy with two
+# neighbours of chain 26 swapped must fail.
+$(ECO_CHECKS)/scan.txt: $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/reports/scan_chains.txt
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory core-scan core-scan-swapped CORE_SCAN_DIR=$(ECO_DIR)/scan \
+	  CORE_SCAN_NETLIST=$(ECO_LAYOUT)/final.v CORE_SCAN_REPORT=$(ECO_LAYOUT)/reports/scan_chains.txt \
+	  > $@.log 2>&1 || { tail -20 $@.log; echo "FAIL  scan shift: see $@.log"; exit 1; }
+	grep '^scan: PASS' $(ECO_DIR)/scan/scan.log | sed 's/^/PASS  /' > $@.tmp
+	grep -m1 '^scan: [0-9]* mismatches' $(ECO_DIR)/scan/swapped.log | sed 's/^/PASS  swapped chain fails, /' >> $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+$(ECO_CHECKS)/equivalence.txt: $(ECO_EQUIVALENCE_DIR)/eqcheck/pass $(ECO_EQUIVALENCE_DIR)/broken/eqcheck/fail
+	@mkdir -p $(@D)
+	echo "PASS  equivalence: the ECO's laid-out netlist equals the patched RTL with scan_en at 0" > $@
+	echo "PASS  equivalence: a copy with one read data bit rewired is not equivalent" >> $@
+	cat $@
+
+# The core's own checks run on the ECO's folder in a make of their own, with
+# the layout folder overridden and no layout prerequisite, so that no layout
+# rule of the 1.0 top can act on the ECO's folder. The ECO's own checks run
+# here, with their prerequisites.
+ECO_OWN_CHECKS = top_rows release_1v0 scan equivalence
+
+.PHONY: eco-checks
+eco-checks:
+	@mkdir -p $(ECO_CHECKS)
+	@failed=0; \
+	$(MAKE) --no-print-directory core-own-checks CHECK_ONLY=1 CORE_LAYOUT=$(ECO_LAYOUT) CORE_CHECKS=$(ECO_CHECKS) \
+	  CORE_SIGNOFF_REPORT=build/signoff/rr_core-eco/report.json > $(ECO_CHECKS)/core_checks.log 2>&1 || failed=1; \
+	test -s $(ECO_CHECKS)/summary.txt || failed=1; \
+	cp $(ECO_CHECKS)/summary.txt $(ECO_CHECKS)/summary.txt.tmp 2>/dev/null || true; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  rm -f $(ECO_CHECKS)/$$check.txt; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(ECO_CHECKS)/$$check.txt > $(ECO_CHECKS)/$$check.log 2>&1; then \
+	    result=PASS; else result=FAIL; failed=1; fi; \
+	  lines=$$(grep -hE "^(PASS|FAIL) " $(ECO_CHECKS)/$$check.log); \
+	  if ! echo "$$lines" | grep -q "^PASS"; then result=FAIL; failed=1; fi; \
+	  first=$$(echo "$$lines" | grep -m1 "^FAIL" || true); \
+	  printf "%-5s %-17s %3d PASS %3d FAIL %4d s  %s\n" $$result $$check \
+	    $$(echo "$$lines" | grep -c "^PASS") $$(echo "$$lines" | grep -c "^FAIL") \
+	    $$(( $$(date +%s) - start )) "$$first" >> $(ECO_CHECKS)/summary.txt.tmp; \
+	done; \
+	mv $(ECO_CHECKS)/summary.txt.tmp $(ECO_CHECKS)/summary.txt; \
+	cat $(ECO_CHECKS)/summary.txt; \
+	exit $$failed
+
+# The four-state reset check on the patched RTL
+.PHONY: eco-reset-check
+eco-reset-check: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory reset-check RESET_RTL_DIR=$(ECO_SRC)/rtl RESET_LOG=$(ECO_DIR)/reset/reset.log
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+# The nets whose pins or wires differ from the 1.0 top, and the slack of each
+# 1.0 net among them on sign-off's extraction.
+ECO_RECORD      = $(ECO_DIR)/record
+ECO_SIGNOFF_DIR ?= build/signoff/rr_core-eco
+
+$(ECO_RECORD)/wiring.txt: build/rr_core/layout/final.def $(ECO_LAYOUT)/final.def flow/eco_wiring.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/eco_wiring.py build/rr_core/layout/final.def $(ECO_LAYOUT)/final.def \
+	  --list $(ECO_RECORD)/changed_nets.txt > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+$(ECO_RECORD)/net_slack.txt: $(ECO_RECORD)/wiring.txt $(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
+                             flow/rr_core/eco_net_slack.tcl
+	ECO_NET_LIST=$(ECO_RECORD)/changed_nets.txt ECO_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics ECO_NET_TABLE=$@ \
+	  LAYOUT_DIR=$(ECO_LAYOUT) $(LAYOUT_RUN) flow/rr_core/eco_net_slack.tcl
+
+.PHONY: eco-record
+eco-record: $(ECO_RECORD)/wiring.txt $(ECO_RECORD)/net_slack.txt
