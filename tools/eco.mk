@@ -57,7 +57,6 @@ eco-patch: $(ECO_PATCH_NETLISTS)
 # ----------------------------------------------------------------------------
 # The reference leaves out scan_out, which the RTL ties low and the chains
 # drive, and the check holds scan_en at 0.
-ECO_EQUIVALENCE_DIR = $(ECO_DIR)/layout_eqcheck
 ECO_REFERENCE_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                       $(SYNTH_MACRO_LIBS) $(TILE_ABSTRACT)/rr_tile_slow.lib
 
