@@ -137,3 +137,47 @@ specification.
      - The kernel orientation was undefined.
      - The response is a correlation, stated with its formula; convolution kernels are loaded rotated by 180 degrees.
      - ``test=shift`` (``offcentre`` case), model tests
+
+3 Review of the release 1.1 change
+==================================
+
+The full-scale count of release 1.1 (register CLIPPED, the interface
+specification, section 2.2) was reviewed against the requirements and the
+plan before it was built as a functional ECO on the routed release 1.0 top.
+The five findings below are built into the change. The table gives the case,
+its severity, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The output port registers sit at the east edge and the register block's read multiplexer in the west channel, about 350 um apart, so 15 count bits or any strobe must cross the die within one cycle, with no exception.
+     - The count sits beside the register block and is fed by two registered strobes from flops beside the port registers. Each strobe crosses through eight repeaters placed along the route of ``run_done``, and the count logic takes the strobes last.
+     - sign-off ``slack`` of the ECO configuration, the strobe path in the ECO run record
+   * - E2
+     - medium
+     - The two top cell rows carry no logic because their VDD rail is fed from below only (the plan, section 10.3). The routed 1.0 database keeps them free without a blockage, so an ECO legalizer can fill them.
+     - A placement blockage over the top row pair is made again before each ECO legalization and taken away before fill.
+     - own check ``top_rows`` on the ECO database, seen failing on a copy with one patch cell moved into the pair
+   * - E3
+     - medium
+     - Copying the whole fan-in cone of the read data register would duplicate the SRAM read network (864 SRAM output pins behind the kernel-grid word and the weight-map read), reroute those nets and add about a thousand gates.
+     - The 1.0 cone gives 0 for a register read of offset 0x000C, so each of the 15 read data inputs becomes the old input ORed with the count bit under a read select. No cone is copied.
+     - sign-off ``equiv`` and ``frozen``, the project's equivalence of the laid-out netlist, goal ``cells_added``
+   * - E4
+     - medium
+     - The incremental router can move 1.0 nets near the edit, among them the bottom-row column feeds that set the release's +9.3 ps at SS. A bound on ``nets_rerouted`` cannot be read off the synthesized patch alone.
+     - The bound is the patch's nets plus a stated allowance for moved neighbours. Every 1.0 net whose wiring changed is listed with its slack on sign-off's extraction.
+     - goal ``nets_rerouted``, the changed-net table in the ECO run record
+   * - E5
+     - low
+     - A 24-bit saturating count cannot reach saturation within one run, so its saturation logic would serve no function.
+     - The count is 15 bits. A run has at most 2,048 x 12 = 24,576 intensities, which the specification states, so it never wraps.
+     - bench test ``clipped`` (count against the model)

@@ -125,6 +125,7 @@ eco: eco-final
 # with a broken input that must fail.
 ECO_CHECKS = $(ECO_DIR)/checks
 ECO_BROKEN = $(ECO_DIR)/broken
+ECO_EQUIVALENCE_DIR = $(ECO_DIR)/layout_eqcheck
 
 $(ECO_CHECKS)/top_rows.txt: $(ECO_LAYOUT)/final.def flow/check_top_rows.py
 	@mkdir -p $(@D) $(ECO_BROKEN)
@@ -155,8 +156,12 @@ $(ECO_CHECKS)/scan.txt: $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/reports/scan_chains.
 	$(MAKE) --no-print-directory core-scan core-scan-swapped CORE_SCAN_DIR=$(ECO_DIR)/scan \
 	  CORE_SCAN_NETLIST=$(ECO_LAYOUT)/final.v CORE_SCAN_REPORT=$(ECO_LAYOUT)/reports/scan_chains.txt \
 	  > $@.log 2>&1 || { tail -20 $@.log; echo "FAIL  scan shift: see $@.log"; exit 1; }
-	grep '^scan: PASS' $(ECO_DIR)/scan/scan.log | sed 's/^/PASS  /' > $@.tmp
-	grep -m1 '^scan: [0-9]* mismatches' $(ECO_DIR)/scan/swapped.log | sed 's/^/PASS  swapped chain fails, /' >> $@.tmp
+	grep -qx 'scan: PASS' $(ECO_DIR)/scan/scan.log
+	grep '^scan: chain .* 0 mismatches' $(ECO_DIR)/scan/scan.log | sed 's/^scan: /PASS  scan shift: /' > $@.tmp
+	test $$(grep -c '^PASS' $@.tmp) = $$(grep -c '^scan: chain' $(ECO_DIR)/scan/scan.log)
+	grep -m1 '^scan: chain 26 .* [1-9][0-9]* mismatches' $(ECO_DIR)/scan/swapped.log \
+	  | sed 's/^scan: /PASS  swapped copy fails: /' >> $@.tmp
+	test $$(grep -c '^PASS  swapped' $@.tmp) = 1
 	mv $@.tmp $@
 	cat $@
 
