@@ -465,24 +465,45 @@ ships none.
 
 The clock and IR-drop limits are shared between the levels as follows.
 
-======================  ========  ===================  =================
-Figure                  Tile      Top                  Whole core
-======================  ========  ===================  =================
-Static IR drop          0.5%      2.5%                 3%
-Clock insertion         280 ps    320 ps to tile pins  650 ps at any flop
-Clock skew              40 ps                          120 ps
-SLVT share of cells     28%       28%                  28%
+======================  ========  ========  ==================
+Figure                  Tile      Top       Whole core
+======================  ========  ========  ==================
+Static IR drop          0.5%      2.5%      3%
+Clock insertion         280 ps              650 ps at any flop
+Clock skew              40 ps               120 ps
+SLVT share of cells     28%       28%       28%
 Signal layers           M1 to M6  M1 to M7
-======================  ========  ===================  =================
+======================  ========  ========  ==================
 
 The top's clock tree is balanced over the 12 tile clock pins. The top's own
 registers and the SRAM clock pins hang on the register tree and are delayed
-to match a tile pin's latency plus the tile's internal latency. The split of
-the 650 ps limit leaves 50 ps of margin. On the routed top of the release
-the tree reaches the tile clock pins at 325.6 to 366.0 ps at SS, up to
-46 ps over the top's share, while the tile takes 249.2 ps of its 280, so
-the latest flop of the core is at 607.2 ps. The whole-core limit is the
-one that is checked.
+to match a tile pin's latency plus the tile's internal latency. The first
+split gave the top 320 ps to the tile clock pins and the tile 280 ps, with
+50 ps of margin. The routed top of release 1.0 reaches the tile clock pins
+at 325.6 to 366.0 ps at SS, so the split is now taken from the measured
+figures of its release run (commit 65537ee). The top takes up to 366.0 ps
+to the tile pins and the tile 249.2 ps from its pin to its latest flop,
+615.2 ps in all, which leaves 34.8 ps under the 650 ps limit. Measured at
+the flops themselves, with every tile's parasitics, the latest flop of the
+core is at 607.2 ps, 42.8 ps under the limit. The tile keeps the 280 ps and
+40 ps limits that it was signed off against, and only the whole-core limits
+are checked on the top.
+
+The split is given below at SS. Release 1.1 changes the top by an ECO on
+the routed 1.0 database and leaves the tile as it is. Its column is filled
+from the same clock check, run on the ECO's routed top, and its margin is
+650 ps less its latest flop.
+
+======================================  =================  =================
+Figure at SS                            Release 1.0        Release 1.1 ECO
+======================================  =================  =================
+Top, core_clk pin to tile clock pins    325.6 to 366.0 ps
+Tile, clock pin to latest flop          249.2 ps           249.2 ps
+Latest tile pin plus tile latency       615.2 ps
+Latest flop of the core                 607.2 ps
+Margin under 650 ps                     42.8 ps
+Skew over every flop, limit 120 ps      74.9 ps
+======================================  =================  =================
 
 The layout flow repairs setup at the top to a margin of 25 ps, because
 sign-off's extraction read the column feeds in the channels up to 23 ps
