@@ -68,8 +68,10 @@ define expect_failure
 	echo "PASS  $(1): $$(tail -n 1 $(TABLES_BAD)/$(1).log)"
 endef
 
+# The SRAM copy keeps the report and its power instance table together,
+# because the generator reads the table beside the report.
 integration-tables-bad:
-	@rm -rf $(TABLES_BAD) && mkdir -p $(TABLES_BAD)/views
+	@rm -rf $(TABLES_BAD) && mkdir -p $(TABLES_BAD)/views $(TABLES_BAD)/sram_report/power
 	@grep -v "^PASS  fast   u_tile_7  hold" $(CORE_CHECKS)/regfile.txt > $(TABLES_BAD)/regfile.txt
 	@grep -v "^fast .* flops, latest" $(CORE_CHECKS)/clock_hierarchy.txt > $(TABLES_BAD)/clock_hierarchy.txt
 	@grep -v "^30 .*scan_in\[30\]" $(CORE_SCAN_CHAINS) > $(TABLES_BAD)/scan_chains.txt
@@ -78,6 +80,9 @@ integration-tables-bad:
 	@$(PYTHON_EXE) -c "import json, sys; report = json.load(open(sys.argv[1])); \
 	  del report['figures']['power_mw']; json.dump(report, open(sys.argv[2], 'w'))" \
 	  $(CORE_SIGNOFF_REPORT) $(TABLES_BAD)/rr_core_report.json
+	@cp $(CORE_SIGNOFF_REPORT) $(TABLES_BAD)/sram_report/report.json
+	@awk -F '\t' '$$2 != "fakeram_256x64"' $(dir $(CORE_SIGNOFF_REPORT))power/instances.tsv \
+	  > $(TABLES_BAD)/sram_report/power/instances.tsv
 	@awk '/^  PIN out_last$$/ { skip = 1 } !skip { print } /^  END out_last$$/ { skip = 0 }' \
 	  $(CORE_VIEWS_DIR)/rr_core.lef > $(TABLES_BAD)/rr_core.lef
 	$(call expect_failure,regfile,$(PYTHON_EXE) flow/table_regfile.py --report $(TABLES_BAD)/regfile.txt \
@@ -99,3 +104,6 @@ integration-tables-bad:
 	$(call expect_failure,signoff,$(TABLE_SIGNOFF) --tile-report $(TILE_SIGNOFF_REPORT) \
 	  --core-report $(TABLES_BAD)/rr_core_report.json --power-out $(TABLES_BAD)/signoff_power.rst \
 	  --ir-out $(TABLES_BAD)/signoff_ir.rst --arrival-out $(TABLES_BAD)/signoff_arrival.rst)
+	$(call expect_failure,sram_power,$(TABLE_SIGNOFF) --tile-report $(TILE_SIGNOFF_REPORT) \
+	  --core-report $(TABLES_BAD)/sram_report/report.json --power-out $(TABLES_BAD)/sram_power.rst \
+	  --ir-out $(TABLES_BAD)/sram_power_ir.rst --arrival-out $(TABLES_BAD)/sram_power_arrival.rst)
