@@ -19,13 +19,14 @@ LIBERTY_LOAD_FF ?= 5
 # ----------------------------------------------------------------------------
 # Release 1.0 by default. Each release target sets its own, and any of them
 # can be given on the command line, for example a folder to try the tables in.
-GENERATED          ?= doc/generated
-TABLES_CORE_LAYOUT ?= $(CORE_LAYOUT)
-TABLES_CORE_CHECKS ?= $(CORE_CHECKS)
-TABLES_CORE_REPORT ?= $(CORE_SIGNOFF_REPORT)
-TABLES_CORE_NAME   ?= rr_core
-TABLES_CORE_VIEWS   = $(TABLES_CORE_LAYOUT)/views
-TABLES_CORE_CHAINS  = $(TABLES_CORE_LAYOUT)/reports/scan_chains.txt
+GENERATED              ?= doc/generated
+TABLES_CORE_LAYOUT     ?= $(CORE_LAYOUT)
+TABLES_CORE_CHECKS     ?= $(CORE_CHECKS)
+TABLES_CORE_REPORT     ?= $(CORE_SIGNOFF_REPORT)
+TABLES_CORE_NAME       ?= rr_core
+TABLES_VIEWS_REFERENCE ?=
+TABLES_CORE_VIEWS       = $(TABLES_CORE_LAYOUT)/views
+TABLES_CORE_CHAINS      = $(TABLES_CORE_LAYOUT)/reports/scan_chains.txt
 
 # Release 1.1, the ECO of the routed 1.0 top. The tile is that of 1.0.
 ECO_TABLES_OUT    ?= doc/generated/1v1
@@ -66,17 +67,20 @@ define integration_tables
 	$(TABLE_SCAN) --core-chains $(TABLES_CORE_CHAINS) --port-check $(TABLES_CORE_CHECKS)/scan_ports.txt \
 	  --out $(GENERATED)/scan_chains.rst --check-out $(GENERATED)/scan_port_check.rst
 	$(PYTHON_EXE) flow/table_regfile.py --report $(TABLES_CORE_CHECKS)/regfile.txt --out $(GENERATED)/regfile.rst
+	$(PYTHON_EXE) flow/table_views.py --views $(TABLES_CORE_VIEWS) --gds $(TABLES_CORE_LAYOUT)/final.gds \
+	  $(TABLES_VIEWS_REFERENCE) --out $(GENERATED)/views.rst
 endef
 
 # Release 1.1
 ECO_TABLES = integration-tables-1v1 integration-tables-bad-1v1
 
-$(ECO_TABLES): GENERATED          = $(ECO_TABLES_OUT)
-$(ECO_TABLES): TABLES_CORE_LAYOUT = $(ECO_LAYOUT)
-$(ECO_TABLES): TABLES_CORE_CHECKS = $(ECO_TABLES_CHECKS)
-$(ECO_TABLES): TABLES_CORE_REPORT = $(ECO_TABLES_REPORT)
-$(ECO_TABLES): TABLES_CORE_NAME   = rr_core-eco
-$(ECO_TABLES): export TABLES_TARGET = integration-tables-1v1
+$(ECO_TABLES): GENERATED              = $(ECO_TABLES_OUT)
+$(ECO_TABLES): TABLES_CORE_LAYOUT     = $(ECO_LAYOUT)
+$(ECO_TABLES): TABLES_CORE_CHECKS     = $(ECO_TABLES_CHECKS)
+$(ECO_TABLES): TABLES_CORE_REPORT     = $(ECO_TABLES_REPORT)
+$(ECO_TABLES): TABLES_CORE_NAME       = rr_core-eco
+$(ECO_TABLES): TABLES_VIEWS_REFERENCE = --reference-views $(CORE_VIEWS_DIR) --reference-gds $(CORE_LAYOUT)/final.gds
+$(ECO_TABLES): export TABLES_TARGET   = integration-tables-1v1
 
 .PHONY: integration-tables integration-tables-1v1 integration-tables-bad integration-tables-bad-1v1
 integration-tables:
@@ -139,6 +143,8 @@ define integration_tables_bad
 	$(call expect_failure,sram_power,$(TABLE_SIGNOFF) --core-report $(TABLES_BAD)/sram_report/report.json \
 	  --power-out $(TABLES_BAD)/sram_power.rst --ir-out $(TABLES_BAD)/sram_power_ir.rst \
 	  --arrival-out $(TABLES_BAD)/sram_power_arrival.rst)
+	$(call expect_failure,views,$(PYTHON_EXE) flow/table_views.py --views $(TABLES_BAD)/views \
+	  --gds $(TABLES_CORE_LAYOUT)/final.gds --out $(TABLES_BAD)/views.rst)
 endef
 
 integration-tables-bad:
