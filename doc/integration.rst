@@ -445,23 +445,23 @@ top as on that of release 1.0.
 Offset 0x000C of the register range, reserved in release 1.0, holds CLIPPED
 in release 1.1. Both are given below.
 
-=======  =========================  ===============================================
-Offset   Release 1.0                Release 1.1
-=======  =========================  ===============================================
-0x000C   reserved: reads 0, a       CLIPPED, RO, reset 0: bits 14:0 count the
-         write is ignored and       intensities of the current or last run that
-         answered OKAY              left the core at full scale (0xFFFF), bits
-                                    31:15 read 0, a write is ignored and
-                                    answered OKAY
-=======  =========================  ===============================================
+=======  =======  ========  ======  =====  ===============================================
+Offset   Release  Name      Access  Reset  Fields
+=======  =======  ========  ======  =====  ===============================================
+0x000C   1.0      reserved  none    0      reads 0
+0x000C   1.1      CLIPPED   RO      0      bits 14:0, count of the intensities of the
+                                           current or last run that left the core at full
+                                           scale (0xFFFF)
+=======  =======  ========  ======  =====  ===============================================
 
-The count is cleared by the START that begins a run and by core reset, and a
-fabric reset leaves it unchanged. Whenever DONE reads 1, CLIPPED holds the
-final count of the run. The exact counting, its latency behind the output
-port and the outcome of a read while beats are accepted are given in the
-Daroca-RR interface specification, sections 2.2, 5 and 6. The ID register is
-the same in both releases, so software cannot tell them apart by it, and
-on release 1.0 it reads CLIPPED as 0.
+In both releases a write to 0x000C is ignored and answered OKAY, and bits
+31:15 read 0. The count is cleared by the START that begins a run and by
+core reset, and a fabric reset leaves it unchanged. Whenever DONE reads 1,
+CLIPPED holds the final count of the run. The exact counting, its latency
+behind the output port and the outcome of a read while beats are accepted
+are given in the Daroca-RR interface specification, sections 2.2, 5 and 6.
+The ID register is the same in both releases, so software cannot tell them
+apart by it, and on release 1.0 the offset reads 0.
 
 12.3 Scan
 ---------
