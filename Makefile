@@ -124,13 +124,17 @@ host-unit:
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci-signoff-sources ci-flow ci-floorplan ci-early signoff
+# The sources of the current release: the patched copies of release 1.1 at
+# the top, and the tile, which 1.1 leaves as it is.
 ci-signoff-sources:
-	signoff run signoff/rr_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rr_core_sources
+	$(MAKE) eco-sources
+	signoff run signoff/rr_core_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rr_core_eco_sources
 	signoff run signoff/rr_tile.toml --only lock,design,bench --out $(CI_OUT)/rr_tile_sources
 
-# The flow at full size through routing at both levels, the equivalence of
-# both netlists, the floorplan check, the constraints on the placed DEFs, and
-# the final slack and router markers against the open items.
+# The flow at full size through routing at both levels, the ECO of release
+# 1.1 to its final database, the equivalence of the netlists, the floorplan
+# check, the constraints on the placed DEFs, and the final slack and router
+# markers against the open items.
 # The top is synthesized in a make of its own once the tile's views exist,
 # because the view is found when the Makefile is read.
 ci-flow:
@@ -138,6 +142,7 @@ ci-flow:
 	$(MAKE) tile-final
 	$(MAKE) synth-core equivalence-core
 	$(MAKE) core-final bump-sources-check
+	$(MAKE) eco-ci
 	$(MAKE) tile-scan core-scan scan-ports
 	$(MAKE) ci-floorplan
 	$(MAKE) ci-early

@@ -228,3 +228,24 @@ $(ECO_RECORD)/net_slack.txt: $(ECO_RECORD)/wiring.txt $(ECO_SIGNOFF_DIR)/parasit
 
 .PHONY: eco-record
 eco-record: $(ECO_RECORD)/wiring.txt $(ECO_RECORD)/net_slack.txt
+
+# The ECO in CI: the final database, the equivalence of its netlist, the top
+# row pair and the 1.0 rebuild. Views, GDS, scan shift and sign-off are left
+# to make signoff, to keep CI near half an hour.
+.PHONY: eco-ci
+eco-ci: $(ECO_LAYOUT)/final.odb
+	$(MAKE) --no-print-directory $(ECO_CHECKS)/equivalence.txt $(ECO_CHECKS)/top_rows.txt $(ECO_CHECKS)/release_1v0.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The hand-off of release 1.1 takes the top's views from the ECO database,
+# read back and timed as in 1.0. Its inputs are made first; the hand-off
+# rules then read them without layout prerequisites.
+.PHONY: handoff handoff-1.0
+handoff: eco-final
+	$(MAKE) --no-print-directory handoff-views CHECK_ONLY=1 CORE_LAYOUT=$(ECO_LAYOUT) \
+	  CORE_VIEWS_DIR=$(ECO_VIEWS_DIR) CORE_CHECKS=$(ECO_CHECKS)
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff-1.0

@@ -185,6 +185,7 @@ $(HANDOFF)/report.txt: $(HANDOFF)/readback/rr_tile.txt $(HANDOFF)/readback/rr_co
 	mv $@.tmp $@
 	@cat $@
 
-.PHONY: handoff handoff-broken
-handoff:        $(HANDOFF)/report.txt
+# make handoff and make handoff-1.0 name the release whose views these are.
+.PHONY: handoff-views handoff-broken
+handoff-views:  $(HANDOFF)/report.txt
 handoff-broken: $(HANDOFF)/broken.txt

@@ -474,12 +474,14 @@ set chain_file [open $eco_start_dir/reports/scan_chains.txt]
 set chain_clock {}
 set chains {}
 set chain_of {}
+set chain_point {}
 set rows_seen 0
 foreach line [split [read $chain_file] \n] {
   if {[regexp {^(\d+)\s+(\S+)\s+scan_in} $line -> chain clock]} {
     dict set chain_clock $chain $clock
-  } elseif {[regexp {^(\d+)\s+(\d+)\s+[-0-9.]+\s+[-0-9.]+\s+(\S+)$} $line -> chain order name]} {
+  } elseif {[regexp {^(\d+)\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(\S+)$} $line -> chain order x y name]} {
     dict lappend chains $chain $name
+    dict set chain_point $name [list $x $y]
     dict set chain_of $name $chain
     incr rows_seen
   }
@@ -531,22 +533,22 @@ foreach module {rr_clip_strobe_eco rr_clip_count_eco} {
   puts "eco: [llength $order] flops ahead of $follower_name in chain [dict get $chain_of $follower_name]"
 }
 
-# The chain report of the start database, with the new flops in place
+# The chain report of the start database, with the new flops in place at
+# their ECO positions. The 1.0 flops keep the positions of the 1.0 report.
 set report [open $report_dir/scan_chains.txt w]
 puts $report [format "%-6s %-8s %-12s %-12s %7s %s" chain clock scan_in scan_out length parity]
 set lines {}
 foreach chain [lsort -integer [dict keys $chains]] {
   set position 0
   foreach name [dict get $chains $chain] {
-    set members {}
     if {[dict exists $inserted $name]} {
-      set members [dict get $inserted $name]
+      foreach inst [dict get $inserted $name] {
+        incr position
+        lappend lines [format "%-6d %7d %9.3f %9.3f %s" $chain $position {*}[centre $inst] [plain_name [$inst getName]]]
+      }
     }
-    lappend members [dict get $by_plain $name]
-    foreach inst $members {
-      incr position
-      lappend lines [format "%-6d %7d %9.3f %9.3f %s" $chain $position {*}[centre $inst] [plain_name [$inst getName]]]
-    }
+    incr position
+    lappend lines [format "%-6d %7d %9s %9s %s" $chain $position {*}[dict get $chain_point $name] $name]
   }
   puts $report [format "%-6d %-8s %-12s %-12s %7d %s" $chain [dict get $chain_clock $chain] "scan_in\[$chain\]" \
     "scan_out\[$chain\]" $position [expr {$position % 2 ? "inverting" : "non-inverting"}]]
