@@ -28,3 +28,43 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_COPIED)
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/.applied
+
+# ----------------------------------------------------------------------------
+# Cases of release 1.1
+# ----------------------------------------------------------------------------
+# The patched generator writes every case again over the copied 1.0 cases.
+ECO_CASES = $(ECO_SRC)/tests/cases
+
+$(ECO_CASES)/.generated: $(ECO_SRC)/.applied
+	python3 $(ECO_SRC)/model/gen_cases.py --lanes 8 --out $(ECO_CASES) > $(ECO_DIR)/gen_cases.log
+	touch $@
+
+.PHONY: eco-cases eco-model
+eco-cases: $(ECO_CASES)/.generated
+
+eco-model: $(ECO_CASES)/.generated
+	cd $(ECO_SRC) && python3 -m unittest discover -s model -p 'test_*.py'
+
+# ----------------------------------------------------------------------------
+# Testbench on the patched copies
+# ----------------------------------------------------------------------------
+# The bench rules run with their sources taken from the copies. eco-bench
+# runs both simulators, and eco-bench-NAME runs the rule bench-NAME alone.
+ECO_BENCH_RTL    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv) \
+                                                     $(wildcard rtl/top/*.sv))
+ECO_BENCH_MODELS = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(wildcard tb/models/*.v))
+ECO_BENCH_RUNS   = workload \
+                   straddle+row_end+core_reset+shift+stall+blocks+ahb+fabric_reset+reset_min+reset_in_transfer
+
+ECO_BENCH_VARS = BENCH_DIR=$(ECO_DIR)/tb \
+                 BENCH_RTL="$(ECO_BENCH_RTL)" \
+                 BENCH_MODELS="$(ECO_BENCH_MODELS)" \
+                 BENCH_FILES="$(ECO_SRC)/tb/rr_core_tb.sv" \
+                 BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+.PHONY: eco-bench
+eco-bench: eco-cases
+	$(MAKE) bench $(ECO_BENCH_VARS)
+
+eco-bench-%: eco-cases
+	$(MAKE) bench-$* $(ECO_BENCH_VARS)
