@@ -54,9 +54,10 @@ ECO_BENCH_RTL    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/common/*.sv)
                                                      $(wildcard rtl/top/*.sv))
 ECO_BENCH_MODELS = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(wildcard tb/models/*.v))
 ECO_BENCH_RUNS   = workload \
-                   straddle+row_end+core_reset+shift+stall+blocks+ahb+fabric_reset+reset_min+reset_in_transfer
+                   straddle+row_end+core_reset+shift+stall+blocks+ahb+fabric_reset+reset_min+reset_in_transfer+clipped+clipped_clear
 
-ECO_BENCH_VARS = BENCH_DIR=$(ECO_DIR)/tb \
+ECO_BENCH_DIR  = $(ECO_DIR)/tb
+ECO_BENCH_VARS = BENCH_DIR=$(ECO_BENCH_DIR) \
                  BENCH_RTL="$(ECO_BENCH_RTL)" \
                  BENCH_MODELS="$(ECO_BENCH_MODELS)" \
                  BENCH_FILES="$(ECO_SRC)/tb/rr_core_tb.sv" \

@@ -1,0 +1,503 @@
+diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
+--- a/tb/rr_core_tb.sv
++++ b/tb/rr_core_tb.sv
+@@ -24,15 +24,24 @@
+   localparam int    BAND_ROWS    = 22;
+   localparam int    TAPS         = 121;
+   localparam int    KERNELS      = 6;
+-  localparam string CASE_ROOT    = "tests/cases/";
+   localparam string SHORT_CASE   = "short";
+ 
++  // The cases of release 1.1 are written by the patched generator beside
++  // the patched sources, not into tests/cases.
++  localparam string CASE_ROOT      = "build/eco/src/tests/cases/";
++  localparam string FULLSCALE_CASE = "fullscale";
++
++  // Beats with a full-scale intensity held against out_ready in mode 3
++  localparam int CLIP_HOLD       = 40;
++  localparam int CLIP_HOLD_EVERY = 9;
++
+   // Core resets this many cycles ahead of a burst that is due
+   localparam int RESULT_RESET_LEADS [3] = '{20, 32, 44};
+ 
+   localparam logic [15:0] ADDR_ID         = 16'h0000;
+   localparam logic [15:0] ADDR_CTRL       = 16'h0004;
+   localparam logic [15:0] ADDR_STATUS     = 16'h0008;
++  localparam logic [15:0] ADDR_CLIPPED    = 16'h000C;
+   localparam logic [15:0] ADDR_PASSES     = 16'h0010;
+   localparam logic [15:0] ADDR_FIRST_PASS = 16'h0014;
+   localparam logic [15:0] ADDR_SHIFT      = 16'h0018;
+@@ -46,6 +55,7 @@
+   localparam logic [31:0] STATUS_DONE       = 32'h0000_0002;
+   localparam logic [31:0] STATUS_SAMPLE_ERR = 32'h0000_0100;
+   localparam logic [23:0] ID_CODE           = 24'h5252_00;
++  localparam logic [15:0] FULL_SCALE        = 16'hFFFF;
+ 
+   localparam logic [1:0] TRANS_IDLE   = 2'b00;
+   localparam logic [1:0] TRANS_BUSY   = 2'b01;
+@@ -705,28 +715,33 @@
+   logic [47:0] setup_mem [SETUP_DEPTH];
+   logic [67:0] mask_mem  [MASK_DEPTH];
+   logic [35:0] out_mem   [OUT_DEPTH];
+-  logic [31:0] count_mem [4];
++  logic [31:0] count_mem [5];
+   int          setup_count;
+   int          mask_count;
+   int          out_count;
+   int          longest_pass;
++  int          clip_final;
++  int          clip_prefix [OUT_DEPTH + 1];
++  int          clip_last;
++  int          clip_reads;
+ 
+   task automatic load_case(input string name);
+     string folder;
+     folder    = {CASE_ROOT, name, "/"};
+     case_name = name;
+ 
+-    for (int i = 0; i < 4; i++) begin
++    for (int i = 0; i < 5; i++) begin
+       count_mem[i] = 32'hFFFF_FFFF;
+     end
+     $readmemh({folder, "counts.hex"}, count_mem);
+-    if (count_mem[3] == 32'hFFFF_FFFF) begin
+-      abort_bench($sformatf("case %s: %scounts.hex is missing or short", name, folder));
++    if (count_mem[4] == 32'hFFFF_FFFF) begin
++      abort_bench($sformatf("case %s: %scounts.hex is missing or has no full-scale count", name, folder));
+     end
+     setup_count  = int'(count_mem[0]);
+     mask_count   = int'(count_mem[1]);
+     out_count    = int'(count_mem[2]);
+     longest_pass = int'(count_mem[3]);
++    clip_final   = int'(count_mem[4]);
+     if (setup_count < 1 || setup_count > SETUP_DEPTH || mask_count < 1 || mask_count > MASK_DEPTH ||
+         out_count < 1 || out_count > OUT_DEPTH) begin
+       abort_bench($sformatf("case %s: counts %0d %0d %0d exceed the bench's arrays", name, setup_count,
+@@ -773,8 +788,19 @@
+         break;
+       end
+     end
+-    note($sformatf("case %s: %0d setup writes, %0d mask beats, %0d output beats, longest pass %0d cycles",
+-                   name, setup_count, mask_count, out_count, longest_pass));
++
++    // Full-scale count after each output beat
++    clip_prefix[0] = 0;
++    for (int i = 0; i < out_count; i++) begin
++      clip_prefix[i + 1] = clip_prefix[i] + int'(out_mem[i][15:0] == FULL_SCALE) +
++                           int'(out_mem[i][31:16] == FULL_SCALE);
++    end
++    if (clip_prefix[out_count] != clip_final) begin
++      report_error($sformatf("case %s: out.hex holds %0d full-scale intensities, counts.hex gives %0d", name,
++                             clip_prefix[out_count], clip_final));
++    end
++    note($sformatf("case %s: %0d setup writes, %0d mask beats, %0d output beats, longest pass %0d cycles, %0d clipped",
++                   name, setup_count, mask_count, out_count, longest_pass, clip_final));
+   endtask
+ 
+   // ==========================================================================
+@@ -983,9 +1009,19 @@
+   int          out_hold_until;
+   logic        out_stall_started;
+   logic [31:0] out_random;
++  int          out_index;
++  int          out_wait;
++  int          out_holds;
++  int          out_hold_index;
++  logic        out_held;
++  logic        out_release;
+ 
+   // Mode 0 is always ready. Mode 1 is random. Mode 2 holds out_ready low for
+   // longer than two passes after the first valid beat, then goes random.
++  // Mode 3 offers each beat with out_ready low first, so that its data is
++  // seen before it is taken. A beat with a full-scale intensity then waits
++  // CLIP_HOLD cycles if its index is a multiple of CLIP_HOLD_EVERY, and the
++  // first one from out_hold_index on waits until out_release.
+   always @(posedge core_clk) begin
+     out_random = xorshift(out_random);
+     case (out_mode)
+@@ -1003,6 +1039,28 @@
+           out_ready <= out_random[0];
+         end
+       end
++      3: begin
++        if (!seen_out_valid || seen_out_ready) begin
++          out_wait  = 0;
++          out_held  = 1'b0;
++          out_ready <= 1'b0;
++        end else if (seen_out_data[15:0] != FULL_SCALE && seen_out_data[31:16] != FULL_SCALE) begin
++          out_ready <= 1'b1;
++        end else if (out_hold_index >= 0 && out_index >= out_hold_index) begin
++          out_held = !out_release;
++          if (out_release) begin
++            out_hold_index = -1;
++            out_release    = 1'b0;
++          end
++          out_ready <= !out_held;
++        end else if (out_index % CLIP_HOLD_EVERY == 0 && out_wait < CLIP_HOLD) begin
++          out_holds += int'(out_wait == 0);
++          out_wait++;
++          out_ready <= 1'b0;
++        end else begin
++          out_ready <= 1'b1;
++        end
++      end
+       default: begin
+         out_ready <= 1'b1;
+       end
+@@ -1020,7 +1078,6 @@
+   int          mask_stored;
+   int          mask_expected;
+   int          mask_dropped;
+-  int          out_index;
+   int          out_limit;
+   int          out_pass;
+   int          out_pass_beat;
+@@ -1270,6 +1327,7 @@
+     mask_offer_index    = 0;
+     mask_reload         = 1'b1;
+     out_stall_started   = 1'b0;
++    clip_last           = 0;
+ 
+     @(negedge hclk);
+     ahb_push(1'b1, ADDR_CTRL, 32'h1, SIZE_WORD, TRANS_NONSEQ, id);
+@@ -1296,6 +1354,7 @@
+   task automatic finish_run();
+     logic [31:0] status;
+     logic [31:0] expected;
++    logic [31:0] clipped;
+     host_clock_stop();
+     while (out_index < out_limit) begin
+       @(negedge core_clk);
+@@ -1313,8 +1372,13 @@
+     if (status !== expected) begin
+       report_error($sformatf("case %s: STATUS %08h after the run, expected %08h", case_name, status, expected));
+     end
+-    note($sformatf("case %s: %0d output beats checked with %0d mismatches, %0d mask beats stored, %0d dropped",
+-                   case_name, out_index, mismatch_count, mask_stored, mask_dropped));
++    read_word(ADDR_CLIPPED, clipped);
++    if (clipped !== 32'(clip_final)) begin
++      report_error($sformatf("case %s: CLIPPED %08h after the run, the model gives %0d", case_name, clipped,
++                             clip_final));
++    end
++    note($sformatf("case %s: %0d output beats checked with %0d mismatches, %0d mask beats stored, %0d dropped, %0d clipped",
++                   case_name, out_index, mismatch_count, mask_stored, mask_dropped, clipped));
+   endtask
+ 
+   // Last burst end minus first, against the sum of the passes in between.
+@@ -1438,13 +1502,16 @@
+   task automatic check_after_core_reset();
+     int status_id;
+     int ctrl_id;
++    int clipped_id;
+     ahb_idle();
+     @(negedge hclk);
+     queue_read(ADDR_STATUS, status_id);
+     queue_read(ADDR_CTRL, ctrl_id);
++    queue_read(ADDR_CLIPPED, clipped_id);
+     ahb_idle();
+     check_read(status_id, ADDR_STATUS, 32'h0);
+     check_read(ctrl_id, ADDR_CTRL, 32'h0);
++    check_read(clipped_id, ADDR_CLIPPED, 32'h0);
+     check_settings();
+     check_memory_sample();
+   endtask
+@@ -1545,18 +1612,21 @@
+     write_expect(ADDR_ID, 32'h0000_00FF, 1'b1);
+     read_expect(ADDR_ID, {ID_CODE, 8'(lanes)});
+ 
+-    // Offsets 0x0C and 0x1C are inside the register range but unnamed, so
+-    // OKAY reading 0 and ERROR are both taken, and neither may change a setting.
+-    for (int hole = 0; hole < 2; hole++) begin
+-      addr = hole ? 16'h001C : 16'h000C;
+-      ahb_access(1'b0, addr, 32'h0, SIZE_WORD, TRANS_NONSEQ, result, data);
+-      if (!(result == RESULT_ERROR || (result == RESULT_OKAY && data == 32'h0))) begin
+-        report_error($sformatf("read of unnamed offset %04h: %s %08h", addr, result_name(result), data));
+-      end
+-      ahb_access(1'b1, addr, 32'hFFFF_FFFF, SIZE_WORD, TRANS_NONSEQ, result, data);
+-      if (result == RESULT_PENDING || result == RESULT_ABANDONED) begin
+-        report_error($sformatf("write of unnamed offset %04h: %s", addr, result_name(result)));
+-      end
++    // CLIPPED reads 0 after reset, and a write is answered OKAY and ignored
++    read_expect(ADDR_CLIPPED, 32'h0);
++    write_expect(ADDR_CLIPPED, 32'hFFFF_FFFF, 1'b0);
++    read_expect(ADDR_CLIPPED, 32'h0);
++
++    // Offset 0x1C is inside the register range but unnamed, so OKAY reading
++    // 0 and ERROR are both taken, and neither may change a setting.
++    addr = 16'h001C;
++    ahb_access(1'b0, addr, 32'h0, SIZE_WORD, TRANS_NONSEQ, result, data);
++    if (!(result == RESULT_ERROR || (result == RESULT_OKAY && data == 32'h0))) begin
++      report_error($sformatf("read of unnamed offset %04h: %s %08h", addr, result_name(result), data));
++    end
++    ahb_access(1'b1, addr, 32'hFFFF_FFFF, SIZE_WORD, TRANS_NONSEQ, result, data);
++    if (result == RESULT_PENDING || result == RESULT_ABANDONED) begin
++      report_error($sformatf("write of unnamed offset %04h: %s", addr, result_name(result)));
+     end
+     check_settings();
+ 
+@@ -2410,6 +2480,241 @@
+   endtask
+ 
+   // ==========================================================================
++  // Full-scale count
++  // ==========================================================================
++
++  // A read may be captured after any of the beats taken while it is in
++  // flight, so its value must be the count after one of them. The beats
++  // taken before the request is issued are always in it.
++  task automatic read_clipped(output logic [31:0] value);
++    int   id;
++    int   first;
++    int   last;
++    logic found;
++    @(negedge hclk);
++    first = out_index;
++    ahb_push(1'b0, ADDR_CLIPPED, 32'h0, SIZE_WORD, TRANS_NONSEQ, id);
++    ahb_wait(id);
++    last  = out_index;
++    value = ahb_rdata[id % AHB_SLOTS];
++    if (ahb_result[id % AHB_SLOTS] != RESULT_OKAY) begin
++      report_error($sformatf("read of CLIPPED answered %s", result_name(ahb_result[id % AHB_SLOTS])));
++    end
++    found = 1'b0;
++    for (int beat = first; beat <= last; beat++) begin
++      found = found | (value === 32'(clip_prefix[beat]));
++    end
++    if (!found) begin
++      report_error($sformatf("case %s: CLIPPED reads %0d while beats %0d to %0d were taken, expected %0d to %0d",
++                             case_name, value, first, last, clip_prefix[first], clip_prefix[last]));
++    end
++    if (int'(value) < clip_last) begin
++      report_error($sformatf("case %s: CLIPPED fell from %0d to %0d", case_name, clip_last, value));
++    end
++    if (int'(value) > clip_final) begin
++      report_error($sformatf("case %s: CLIPPED reads %0d, above the run's %0d", case_name, value, clip_final));
++    end
++    clip_last = int'(value);
++    clip_reads++;
++  endtask
++
++  task automatic wait_held_beat();
++    host_clock_stop();
++    while (!out_held) begin
++      @(negedge core_clk);
++    end
++    host_clock_start();
++  endtask
++
++  // ==========================================================================
++  // Test: full-scale count through a run
++  // ==========================================================================
++
++  task automatic test_clipped();
++    logic [31:0] value;
++    int          both;
++    int          low;
++    int          high;
++    int          first;
++    int          id;
++    logic        written;
++    logic        finished;
++
++    start_bench();
++    load_case(FULLSCALE_CASE);
++    write_setup(1'b0);
++    analyse_run();
++
++    // Unequal counts of low and high halves alone, so that one half counted
++    // in place of the other changes the count
++    both = 0;
++    low  = 0;
++    high = 0;
++    for (int beat = 0; beat < out_count; beat++) begin
++      logic low_full;
++      logic high_full;
++      low_full  = out_mem[beat][15:0] == FULL_SCALE;
++      high_full = out_mem[beat][31:16] == FULL_SCALE;
++      both += int'(low_full && high_full);
++      low  += int'(low_full && !high_full);
++      high += int'(high_full && !low_full);
++    end
++    if (both == 0 || low == 0 || high == 0 || low == high || out_mem[out_count - 1][31:0] != 32'hFFFF_FFFF) begin
++      report_error($sformatf("case %s: %0d beats clipped in both halves, %0d in the low and %0d in the high alone, last beat %08h",
++                             case_name, both, low, high, out_mem[out_count - 1][31:0]));
++    end
++    read_expect(ADDR_CLIPPED, 32'h0);
++
++    // Reads through every burst. The run's last beat is held.
++    out_mode       = 3;
++    out_hold_index = out_count - 1;
++    out_holds      = 0;
++    clip_reads     = 0;
++    written        = 1'b0;
++    begin_run(1'b0);
++    for (int pass = 0; pass < run_passes; pass++) begin
++      host_clock_stop();
++      do begin
++        @(negedge core_clk);
++      end while (!out_valid);
++      host_clock_start();
++      while (out_pass == pass && !out_held) begin
++        read_clipped(value);
++
++        // Writes while a clipped beat waits: CLIPPED ignores them, and START
++        // is refused
++        if (pass == 1 && out_wait > 0 && !written) begin
++          write_expect(ADDR_CLIPPED, 32'h0, 1'b0);
++          write_expect(ADDR_CLIPPED, 32'hFFFF_FFFF, 1'b0);
++          write_expect(ADDR_CTRL, 32'h1, 1'b1);
++          written = 1'b1;
++        end
++      end
++    end
++    if (!written) begin
++      report_error("no beat waited in the second burst");
++    end
++    note($sformatf("case %s: %0d reads of CLIPPED in the bursts, %0d beats held", case_name, clip_reads, out_holds));
++
++    // The last beat waits, so neither DONE nor its count is there yet
++    read_clipped(value);
++    read_expect(ADDR_STATUS, STATUS_BUSY);
++
++    // STATUS and CLIPPED in turn while the last beat is taken. Reads that
++    // end before the release see the run unfinished and those issued well
++    // after it see it finished. Once a read shows the run finished, every
++    // later one must.
++    @(negedge hclk);
++    first = ahb_issued;
++    for (int i = 0; i < 8; i++) begin
++      queue_read((i % 2) ? ADDR_CLIPPED : ADDR_STATUS, id);
++    end
++    while (ahb_done < first + 3) begin
++      @(negedge hclk);
++    end
++    out_release = 1'b1;
++    ahb_idle();
++    finished = 1'b0;
++    for (int i = 0; i < 8; i++) begin
++      logic [31:0] data;
++      logic        running;
++      logic        ended;
++      data   = ahb_rdata[(first + i) % AHB_SLOTS];
++      running = (i % 2) ? data === 32'(clip_prefix[out_count - 1]) : data === STATUS_BUSY;
++      ended   = (i % 2) ? data === 32'(clip_final) : data === STATUS_DONE;
++      if (ahb_result[(first + i) % AHB_SLOTS] != RESULT_OKAY) begin
++        report_error($sformatf("read %0d around the last beat answered %s", i,
++                               result_name(ahb_result[(first + i) % AHB_SLOTS])));
++      end else if (!running && !ended) begin
++        report_error($sformatf("%s read %0d around the last beat returned %08h", (i % 2) ? "CLIPPED" : "STATUS", i,
++                               data));
++      end else if ((i < 3 && !running) || (i >= 5 && !ended)) begin
++        report_error($sformatf("%s read %0d returned %08h, the run was %s", (i % 2) ? "CLIPPED" : "STATUS", i,
++                               data, (i < 3) ? "not finished" : "finished"));
++      end else if (ended) begin
++        if (!finished) begin
++          note($sformatf("the run shows finished from read %0d around the last beat", i));
++        end
++        finished = 1'b1;
++      end else if (finished) begin
++        report_error($sformatf("%s read %0d returned %08h after an earlier read showed the run finished",
++                               (i % 2) ? "CLIPPED" : "STATUS", i, data));
++      end
++    end
++    finish_run();
++
++    // Writes after the run
++    write_expect(ADDR_CLIPPED, 32'h0, 1'b0);
++    read_expect(ADDR_CLIPPED, 32'(clip_final));
++    out_mode = 0;
++  endtask
++
++  // ==========================================================================
++  // Test: what clears the full-scale count
++  // ==========================================================================
++
++  task automatic test_clipped_clear();
++    logic [31:0] value;
++    logic [31:0] passes;
++    logic [31:0] held;
++
++    start_bench();
++    read_expect(ADDR_CLIPPED, 32'h0);
++    run_case(FULLSCALE_CASE, 1'b0);
++
++    // Writes that start no run
++    write_expect(ADDR_CTRL, 32'h0, 1'b0);
++    read_expect(ADDR_CLIPPED, 32'(clip_final));
++    passes = reg_image[4];
++    write_expect(ADDR_PASSES, 32'h0, 1'b0);
++    write_expect(ADDR_CTRL, 32'h1, 1'b1);
++    read_expect(ADDR_CLIPPED, 32'(clip_final));
++    write_expect(ADDR_PASSES, passes, 1'b0);
++
++    // Fabric reset while idle
++    pulse_reset(1'b0, 1'b1);
++    read_expect(ADDR_CLIPPED, 32'(clip_final));
++
++    // START clears the count before any beat
++    out_mode       = 3;
++    out_hold_index = out_count / 3;
++    begin_run(1'b0);
++    read_clipped(value);
++    read_expect(ADDR_STATUS, STATUS_BUSY);
++
++    // Fabric reset with a clipped beat waiting in the second burst
++    wait_held_beat();
++    read_clipped(held);
++    if (held == 0) begin
++      report_error("no full-scale intensity was counted before the held beat");
++    end
++    pulse_reset(1'b0, 1'b1);
++    read_clipped(value);
++    if (value !== held) begin
++      report_error($sformatf("CLIPPED %0d after a fabric reset, %0d before it", value, held));
++    end
++    @(negedge core_clk);
++    out_release = 1'b1;
++    while (out_held || out_release) begin
++      @(negedge core_clk);
++    end
++    out_hold_index = out_index + 12;
++
++    // Core reset with a clipped beat waiting
++    wait_held_beat();
++    read_clipped(value);
++    if (value <= held) begin
++      report_error($sformatf("CLIPPED %0d after the fabric reset's beat was taken, %0d before", value, held));
++    end
++    pulse_reset(1'b1, 1'b0);
++    wait_core_reset_window();
++    check_after_core_reset();
++    out_mode       = 0;
++    out_hold_index = -1;
++    out_release    = 1'b0;
++  endtask
++
++  // ==========================================================================
+   // Main
+   // ==========================================================================
+ 
+@@ -2430,6 +2735,8 @@
+       "reset_min":         test_reset_min();
+       "shift":             test_shift();
+       "stall":             test_stall();
++      "clipped":           test_clipped();
++      "clipped_clear":     test_clipped_clear();
+       default:             report_error($sformatf("unknown test %s", test_name));
+     endcase
+   endtask
+@@ -2514,6 +2821,14 @@
+     out_hold_until      = 0;
+     out_stall_started   = 1'b0;
+     out_random          = 32'h8765_4321;
++    out_wait            = 0;
++    out_holds           = 0;
++    out_hold_index      = -1;
++    out_held            = 1'b0;
++    out_release         = 1'b0;
++    clip_final          = 0;
++    clip_last           = 0;
++    clip_reads          = 0;
+     mask_count          = 0;
+     out_count           = 0;
+     longest_pass        = 1452;
