@@ -108,14 +108,19 @@ tile-unit:
 	$(BUILD)/unit/tile/obj/tb | tee $(BUILD)/unit/tile/run.log | tail -n 3
 	tail -n 20 $(BUILD)/unit/tile/run.log | grep -q '^BENCH PASS'
 
+# The sources and folder can be set, so that the patched copies of
+# release 1.1 run in the same rule.
+HOST_UNIT_DIR     = $(BUILD)/unit/host
+HOST_UNIT_SOURCES = rtl/common/rr_pkg.sv rtl/common/rr_sync.sv rtl/common/rr_clock_gate.sv rtl/top/rr_reset.sv \
+                    rtl/top/rr_ahb_slave.sv rtl/top/rr_register_block.sv rtl/top/rr_host.sv \
+                    tb/models/ICGx2_ASAP7_75t_R.v tb/host/rr_host_unit_tb.sv
+
 host-unit:
-	@mkdir -p $(BUILD)/unit/host
-	verilator $(UNIT_FLAGS) --top-module rr_host_unit_tb --Mdir $(BUILD)/unit/host/obj -o tb \
-	  rtl/common/rr_pkg.sv rtl/common/rr_sync.sv rtl/common/rr_clock_gate.sv rtl/top/rr_reset.sv \
-	  rtl/top/rr_ahb_slave.sv rtl/top/rr_register_block.sv rtl/top/rr_host.sv \
-	  tb/models/ICGx2_ASAP7_75t_R.v tb/host/rr_host_unit_tb.sv > $(BUILD)/unit/host/build.log 2>&1
-	$(BUILD)/unit/host/obj/tb | tee $(BUILD)/unit/host/run.log | tail -n 3
-	tail -n 20 $(BUILD)/unit/host/run.log | grep -q '^BENCH PASS'
+	@mkdir -p $(HOST_UNIT_DIR)
+	verilator $(UNIT_FLAGS) --top-module rr_host_unit_tb --Mdir $(HOST_UNIT_DIR)/obj -o tb \
+	  $(HOST_UNIT_SOURCES) > $(HOST_UNIT_DIR)/build.log 2>&1
+	$(HOST_UNIT_DIR)/obj/tb | tee $(HOST_UNIT_DIR)/run.log | tail -n 3
+	tail -n 20 $(HOST_UNIT_DIR)/run.log | grep -q '^BENCH PASS'
 
 # ----------------------------------------------------------------------------
 # Continuous integration
