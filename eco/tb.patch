@@ -501,3 +501,248 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
      mask_count          = 0;
      out_count           = 0;
      longest_pass        = 1452;
+diff -ru a/tb/host/rr_host_unit_tb.sv b/tb/host/rr_host_unit_tb.sv
+--- a/tb/host/rr_host_unit_tb.sv
++++ b/tb/host/rr_host_unit_tb.sv
+@@ -28,6 +28,7 @@
+   localparam logic [15:0] ADDRESS_ID         = 16'h0000;
+   localparam logic [15:0] ADDRESS_CTRL       = 16'h0004;
+   localparam logic [15:0] ADDRESS_STATUS     = 16'h0008;
++  localparam logic [15:0] ADDRESS_CLIPPED    = 16'h000C;
+   localparam logic [15:0] ADDRESS_PASSES     = 16'h0010;
+   localparam logic [15:0] ADDRESS_FIRST_PASS = 16'h0014;
+   localparam logic [15:0] ADDRESS_SHIFT      = 16'h0018;
+@@ -35,6 +36,9 @@
+ 
+   localparam logic [31:0] IDENTIFIER = 32'h5252_0000 | 32'(LANES);
+ 
++  // Largest count of a run, 2,048 columns of 12 rows
++  localparam int CLIP_LIMIT = 24576;
++
+   // ==========================================================================
+   // Clocks and resets
+   // ==========================================================================
+@@ -96,6 +100,7 @@
+   logic [71:0]  cfg_weights;
+   logic         run_start;
+   bit           run_done;
++  bit   [1:0]   clip_strobe;
+   bit           sample_error;
+   logic         mem_valid;
+   logic         mem_write;
+@@ -141,6 +146,7 @@
+     .cfg_weights         (cfg_weights),
+     .run_start           (run_start),
+     .run_done            (run_done),
++    .clip_strobe         (clip_strobe),
+     .sample_error        (sample_error),
+     .mem_valid           (mem_valid),
+     .mem_write           (mem_write),
+@@ -303,6 +309,77 @@
+     @(negedge hclk);
+   endtask
+ 
++  // ==========================================================================
++  // Full-scale strobes and the count at each capture edge
++  // ==========================================================================
++
++  // The strobes are driven between edges, as the output unit's flops drive
++  // them, and the count is modelled edge by edge. A register read is
++  // captured at the edge where the acknowledge rises, so it must hold the
++  // count and DONE as they were after the edge before.
++  bit          strobes_random;
++  bit   [1:0]  strobe_at_edge;
++  bit          done_at_edge;
++  int          count_model;
++  bit          done_model;
++  int          captured_count;
++  bit          captured_done;
++  int          captures;
++  bit          acknowledge_before;
++  bit          reset_before;
++
++  always @(posedge core_clk) begin
++    strobe_at_edge = clip_strobe;
++    done_at_edge   = run_done;
++  end
++
++  always @(negedge core_clk) begin
++    if (acknowledge_before !== 1'b1 && u_host.acknowledge === 1'b1) begin
++      captured_count = count_model;
++      captured_done  = done_model;
++      captures++;
++    end
++    acknowledge_before = u_host.acknowledge;
++
++    if (!reset_before || run_start) begin
++      count_model = 0;
++      done_model  = 1'b0;
++    end else begin
++      count_model += int'(strobe_at_edge[0]) + int'(strobe_at_edge[1]);
++      done_model   = done_model | done_at_edge;
++    end
++    reset_before = core_reset_n;
++
++    if (strobes_random) begin
++      clip_strobe = 2'($urandom);
++    end
++  end
++
++  task automatic strobe(logic [1:0] value, int cycles);
++    repeat (cycles) begin
++      @(negedge core_clk);
++      clip_strobe = value;
++    end
++    @(negedge core_clk);
++    clip_strobe = 2'b00;
++  endtask
++
++  // One access alone, so that the last capture is its own
++  task automatic read_captured(logic [15:0] address);
++    int earlier;
++    drain();
++    earlier = captures;
++    read_any(address, EXPECT_OKAY);
++    drain();
++    if (captures != earlier + 1) begin
++      fail($sformatf("read of %h made %0d captures, expected one", address, captures - earlier));
++    end else if (address == ADDRESS_CLIPPED && result_data[last_tag] !== 32'(captured_count)) begin
++      fail($sformatf("CLIPPED read %0d, the count at its capture edge is %0d", result_data[last_tag], captured_count));
++    end else if (address == ADDRESS_STATUS && result_data[last_tag][1] !== captured_done) begin
++      fail($sformatf("STATUS read %h, DONE at its capture edge is %0d", result_data[last_tag], captured_done));
++    end
++  endtask
++
+   task automatic pulse_sample_error();
+     @(negedge core_clk);
+     sample_error = 1'b1;
+@@ -697,7 +774,7 @@
+   task automatic test_registers();
+     read_word(ADDRESS_ID, IDENTIFIER);
+     read_word(ADDRESS_STATUS, 32'd0);
+-    read_word(16'h000C, 32'd0);
++    read_word(ADDRESS_CLIPPED, 32'd0);
+     read_word(16'h001C, 32'd0);
+ 
+     // IDLE and BUSY transfers and another slave between ours
+@@ -734,7 +811,7 @@
+ 
+     // Writes with no effect
+     write_word(ADDRESS_CTRL, 32'hFFFF_FFFE);
+-    write_word(16'h000C, 32'hFFFF_FFFF);
++    write_word(ADDRESS_CLIPPED, 32'hFFFF_FFFF);
+     write_word(16'h001C, 32'hFFFF_FFFF);
+     write_word(ADDRESS_STATUS, 32'hFFFF_FFFF);
+     read_word(ADDRESS_STATUS, 32'd0);
+@@ -1182,6 +1259,102 @@
+     check_settings();
+   endtask
+ 
++  task automatic test_clipped_count();
++    read_captured(ADDRESS_CLIPPED);
++
++    // Strobes in every cycle while reads cross, writes to CLIPPED ignored
++    start_run();
++    strobes_random = 1'b1;
++    for (int i = 0; i < 40; i++) begin
++      read_captured((i % 4 == 3) ? ADDRESS_STATUS : ADDRESS_CLIPPED);
++      if (i == 20) begin
++        write_word(ADDRESS_CLIPPED, 32'h0000_7FFF);
++        write_word(ADDRESS_CLIPPED, 32'h0);
++      end
++    end
++
++    // Fabric reset leaves it
++    fabric_reset_request = 8;
++    @(negedge hclk);
++    drain();
++    read_captured(ADDRESS_CLIPPED);
++
++    // The last strobes with run_done, at each offset from a read's request
++    strobes_random = 1'b0;
++    @(negedge core_clk);
++    clip_strobe = 2'b00;
++    for (int offset = 0; offset < 12; offset++) begin
++      logic [15:0] address;
++      address = (offset % 2) ? ADDRESS_STATUS : ADDRESS_CLIPPED;
++      if (offset > 0) begin
++        start_run();
++        strobe(2'b01, 5);
++      end
++      drain();
++      read_any(address, EXPECT_OKAY);
++      while (u_host.request !== 1'b1) begin
++        @(negedge core_clk);
++      end
++      repeat (offset) @(negedge core_clk);
++      clip_strobe = 2'b11;
++      run_done    = 1'b1;
++      @(negedge core_clk);
++      clip_strobe = 2'b00;
++      run_done    = 1'b0;
++      drain();
++      if (address == ADDRESS_CLIPPED && result_data[last_tag] !== 32'(captured_count)) begin
++        fail($sformatf("offset %0d: CLIPPED read %0d, the count at its capture edge is %0d", offset,
++                       result_data[last_tag], captured_count));
++      end
++      if (address == ADDRESS_STATUS && result_data[last_tag][1] !== captured_done) begin
++        fail($sformatf("offset %0d: STATUS read %h, DONE at its capture edge is %0d", offset,
++                       result_data[last_tag], captured_done));
++      end
++      model_done = 1'b1;
++      read_captured(ADDRESS_STATUS);
++      read_captured(ADDRESS_CLIPPED);
++    end
++
++    // Every bit of the count, up to a whole strip
++    start_run();
++    strobe(2'b11, CLIP_LIMIT / 2 - 1);
++    strobe(2'b01, 1);
++    read_captured(ADDRESS_CLIPPED);
++    if (captured_count != CLIP_LIMIT - 1) begin
++      fail($sformatf("the strip's strobes made a count of %0d in the model", captured_count));
++    end
++    @(negedge core_clk);
++    clip_strobe = 2'b10;
++    run_done    = 1'b1;
++    @(negedge core_clk);
++    clip_strobe = 2'b00;
++    run_done    = 1'b0;
++    model_done  = 1'b1;
++    read_word(ADDRESS_CLIPPED, 32'(CLIP_LIMIT));
++    read_word(ADDRESS_STATUS, model_status());
++
++    // Refused START keeps it, START and core reset clear it
++    write_setting(ADDRESS_PASSES, 32'd0);
++    start_run(EXPECT_ERROR);
++    read_word(ADDRESS_CLIPPED, 32'(CLIP_LIMIT));
++    write_setting(ADDRESS_PASSES, 32'(PASS_LIMIT));
++    start_run();
++    read_word(ADDRESS_CLIPPED, 32'd0);
++    drain();
++    strobe(2'b11, 9);
++    read_word(ADDRESS_CLIPPED, 32'd18);
++    drain();
++    core_rst_n = 1'b0;
++    #(RESET_LENGTH);
++    core_rst_n = 1'b1;
++    reset_model();
++    repeat (4) @(negedge hclk);
++    read_word(ADDRESS_CLIPPED, 32'd0);
++    read_word(ADDRESS_STATUS, 32'd0);
++    drain();
++    check_settings();
++  endtask
++
+   task automatic test_both_resets();
+     for (int delay = 0; delay < 8; delay++) begin
+       int          word;
+@@ -1249,6 +1422,8 @@
+     test_core_reset_window();
+     $display("%0t ps both resets", $time);
+     test_both_resets();
++    $display("%0t ps full-scale count", $time);
++    test_clipped_count();
+     compare_memories();
+ 
+     $display("%0d transfers, %0d memory reads, %0d memory writes, %0d runs", next_tag, memory_reads, memory_writes, run_starts);

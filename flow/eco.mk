@@ -69,3 +69,9 @@ eco-bench: eco-cases
 
 eco-bench-%: eco-cases
 	$(MAKE) bench-$* $(ECO_BENCH_VARS)
+
+# The host unit bench on the patched copies
+.PHONY: eco-host-unit
+eco-host-unit: $(ECO_SRC)/.applied
+	$(MAKE) host-unit HOST_UNIT_DIR=$(ECO_DIR)/unit/host \
+	  HOST_UNIT_SOURCES="$(addprefix $(ECO_SRC)/,$(HOST_UNIT_SOURCES))"
