@@ -70,8 +70,12 @@ eco-bench: eco-cases
 eco-bench-%: eco-cases
 	$(MAKE) bench-$* $(ECO_BENCH_VARS)
 
-# The host unit bench on the patched copies
-.PHONY: eco-host-unit
+# The host unit bench on the patched copies, and faults of the count in
+# copies of the patched RTL against every test run alone
+.PHONY: eco-host-unit eco-faults
 eco-host-unit: $(ECO_SRC)/.applied
 	$(MAKE) host-unit HOST_UNIT_DIR=$(ECO_DIR)/unit/host \
 	  HOST_UNIT_SOURCES="$(addprefix $(ECO_SRC)/,$(HOST_UNIT_SOURCES))"
+
+eco-faults: eco-cases
+	python3 tests/eco_faults.py
