@@ -14,6 +14,9 @@ ECO_SRC = "build/eco/src"
 FAULT_ROOT = "build/eco/faults"
 OUTPUT_UNIT = "rtl/top/rr_output_unit.sv"
 REGISTER_BLOCK = "rtl/top/rr_register_block.sv"
+HOST_UNIT = ["rtl/common/rr_pkg.sv", "rtl/common/rr_sync.sv", "rtl/common/rr_clock_gate.sv", "rtl/top/rr_reset.sv",
+             "rtl/top/rr_ahb_slave.sv", "rtl/top/rr_register_block.sv", "rtl/top/rr_host.sv"]
+HOST_UNIT_BENCH = ["tb/models/ICGx2_ASAP7_75t_R.v", "tb/host/rr_host_unit_tb.sv"]
 
 TESTS = ["workload", "straddle", "row_end", "core_reset", "shift", "stall", "blocks", "ahb",
          "fabric_reset", "reset_min", "reset_in_transfer", "clipped", "clipped_clear"]
@@ -101,6 +104,20 @@ def run_bench(folder, files, rule, tests):
     return failed, broken
 
 
+def run_host_unit(folder):
+    """PASS or FAIL of the host unit bench on the copy, or None without a verdict."""
+    sources = [os.path.join(folder, "src", path) for path in HOST_UNIT] + \
+              [os.path.join(ECO_SRC, path) for path in HOST_UNIT_BENCH]
+    subprocess.run(["make", "-s", "host-unit", "HOST_UNIT_DIR=" + os.path.join(folder, "unit"),
+                    "HOST_UNIT_SOURCES=" + " ".join(sources)],
+                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    log = os.path.join(folder, "unit", "run.log")
+    text = open(log).read() if os.path.exists(log) else ""
+    if "BENCH FAIL" in text:
+        return "FAIL"
+    return "PASS" if "BENCH PASS" in text else None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the testbench on copies of the patched RTL with a CLIPPED fault.")
     parser.add_argument("--rule", default="simulator", help="bench rule, bench-RULE (default simulator)")
@@ -115,13 +132,14 @@ def main():
             continue
         folder, files = make_copy(name, edits)
         failed, broken = run_bench(folder, files, args.rule, args.tests)
+        unit = run_host_unit(folder)
         caught = ", ".join(failed) if failed else "not caught"
         if broken:
             caught += "; no verdict from " + ", ".join(broken)
-        line = "%-20s %-46s %s" % (name, text, caught)
+        line = "%-20s %-46s host unit %-4s  bench %s" % (name, text, unit or "none", caught)
         print(line, flush=True)
         lines.append(line)
-        if broken or (visible and not failed):
+        if broken or unit is None or (visible and not failed):
             missed.append(name)
 
     with open(os.path.join(FAULT_ROOT, "summary.txt"), "w") as handle:
