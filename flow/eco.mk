@@ -79,6 +79,8 @@ eco-host-unit: $(ECO_SRC)/.applied
 
 eco-faults: eco-cases
 	python3 tests/eco_faults.py
+
+# ----------------------------------------------------------------------------
 # Patch logic
 # ----------------------------------------------------------------------------
 # Each side of the patch is synthesized alone, and its cells are listed for
