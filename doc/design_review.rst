@@ -181,3 +181,120 @@ its severity, the fix and the test or run that covers it.
      - A 24-bit saturating count cannot reach saturation within one run, so its saturation logic would serve no function.
      - The count is 15 bits. A run has at most 2,048 x 12 = 24,576 intensities, which the specification states, so it never wraps.
      - bench test ``clipped`` (count against the model)
+
+4 Tests of release 1.1
+======================
+
+Release 1.1 adds the CLIPPED register (interface specification, section
+2.2). Its model, bench and host unit bench changes are patches to copies of
+the 1.0 sources. ``make eco-cases`` applies the patches and writes the 1.1
+cases with the patched generator, which adds the full-scale count of each run
+as the fifth line of its ``counts.hex``, and the ``fullscale`` case.
+``make eco-bench`` runs both runs of the ECO's design file on the copies in
+Verilator and in the simulator, ``make eco-model`` runs the patched model's
+tests and ``make eco-host-unit`` the patched host unit bench.
+
+4.1 Checks in every test
+------------------------
+
+Every run that ends reads CLIPPED right after the STATUS read that shows
+DONE, and the value must equal the model's count for the case. Every checked
+core reset is followed by a read of CLIPPED that must give 0.
+``test=ahb`` requires offset 0x000C to read 0 with OKAY after reset and to
+answer a write of all ones with OKAY and no effect. Offset 0x001C keeps its
+1.0 check.
+
+4.2 New tests
+-------------
+
+Both new tests run at the end of the second bench run, on the kernel grid
+that ``test=straddle`` loads. They use output mode 3 of the bench, in which
+each beat is first offered with out_ready low, so that the bench sees its
+data before it is taken. A beat with a full-scale intensity is then held for
+40 cycles when its index is a multiple of 9, and the test can hold one such
+beat until it releases it. The ``fullscale`` case has 258 of its 288
+intensities at full scale, exact and saturated in both halves, and beats
+with both, one or neither half clipped.
+
+The tests and their checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - Checks
+   * - ``test=clipped``
+     - ``fullscale`` renders with CLIPPED read through every burst. Each read must equal the count after one of the beats taken while it was in flight, and the count must never fall or pass the model's final count. 16 beats are held while reads pass. While a beat waits in the second burst, writes of 0 and all ones to CLIPPED answer OKAY and a START answers ERROR, and the count goes on. The last beat is held, so CLIPPED gives the count without it and STATUS shows BUSY. STATUS and CLIPPED are then read in turn while it is taken. Reads that ended before the release must show the run unfinished, reads issued well after it finished, and once a read shows the run finished every later read must. The run ends with the final count, which a later write leaves.
+   * - ``test=clipped_clear``
+     - CLIPPED reads 0 after power-on and the final count after a ``fullscale`` run. A CTRL write of 0, a START refused for PASSES = 0 and a fabric reset while idle leave it. A START clears it before the first beat. A fabric reset while a clipped beat waits leaves it, and it grows once that beat is taken. A core reset while a clipped beat waits clears it.
+   * - host unit bench
+     - The bench drives the strobes and run_done in place of the output unit and models the count and DONE edge by edge. Every read of CLIPPED and STATUS must equal the model at its capture edge, where the handshake's acknowledge rises: with random strobes in every cycle, across a fabric reset, and with the run's last strobe and run_done placed at each of 12 offsets from a read's request. A run of 24,576 full-scale intensities sets every bit of the count. A refused START keeps the count, and START and core reset clear it.
+
+4.3 Faults
+----------
+
+``make eco-faults`` (``tests/eco_faults.py``) makes a copy of the patched RTL
+with one fault, made as a patch under ``build/eco/faults``, and runs every
+test of the bench alone on it in the simulator. The tests that failed are
+given below. The first four faults were run in Verilator as well, with the
+same tests failing. The host unit bench column gives the result of the
+patched host unit bench on each copy, which holds only the register block of
+the two patched units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Fault
+     - Bench tests that failed
+     - Host unit bench
+   * - Low half counted for the high half
+     - all but ``row_end``, including ``clipped`` and ``clipped_clear``
+     - not in its sources
+   * - Beat counted in every cycle it is offered
+     - ``stall``, ``clipped``, ``clipped_clear``
+     - not in its sources
+   * - START leaves the count
+     - ``shift``, ``blocks``, ``clipped_clear``
+     - fails
+   * - Fabric reset clears the count
+     - ``clipped_clear``
+     - fails
+   * - A refused START clears the count
+     - ``clipped``, ``clipped_clear``
+     - fails
+   * - Core reset leaves the count
+     - ``ahb``, ``clipped``, ``clipped_clear``
+     - fails
+   * - A write to CLIPPED loads the count
+     - ``ahb``, ``clipped``
+     - fails
+   * - A beat with both halves clipped adds 1
+     - all tests whose cases have such beats, including both new tests
+     - fails
+   * - The count wraps at 256
+     - ``clipped``, ``clipped_clear``
+     - fails
+   * - The count lags the port by two cycles
+     - none
+     - fails
+
+4.4 Limits
+----------
+
+A read crosses the clock-domain crossing in about 16 core_clk cycles, and
+the core's ports do not show at which edge it was captured. The bench at the
+core ports therefore sees only the order of reads, and a count that lags
+DONE by less than one access passes it. This is covered by the host unit
+bench alone, which finds the capture edge from the handshake's acknowledge.
+At ``LANES`` = 8 every pass has 8 active columns, so no inactive column
+reaches the port in the bench. The model's tests check inactive columns at
+``LANES`` = 5, 7 and 9. The largest count in the core bench is 258, so its
+bits 9 to 14 are set only in the host unit bench.
+
+Section 2.2 of the interface specification says that a write to CLIPPED is
+answered OKAY "as a write to ID is", but section 2.1, the 1.0 bench and the
+model answer a write to ID, a read-only register, with ERROR. The benches
+follow the meeting-request table of section 5 for CLIPPED (OKAY) and keep
+ERROR for ID.
