@@ -238,9 +238,8 @@ The tests and their checks are listed below.
 with one fault, made as a patch under ``build/eco/faults``, and runs every
 test of the bench alone on it in the simulator. The tests that failed are
 given below. The first four faults were run in Verilator as well, with the
-same tests failing. The host unit bench column gives the result of the
-patched host unit bench on each copy, which holds only the register block of
-the two patched units.
+same tests failing. The script also runs the patched host unit bench on each
+copy. Of the two patched units, that bench holds only the register block.
 
 .. list-table::
    :header-rows: 1
@@ -251,10 +250,10 @@ the two patched units.
      - Host unit bench
    * - Low half counted for the high half
      - all but ``row_end``, including ``clipped`` and ``clipped_clear``
-     - not in its sources
+     - passes, the fault is outside its sources
    * - Beat counted in every cycle it is offered
      - ``stall``, ``clipped``, ``clipped_clear``
-     - not in its sources
+     - passes, the fault is outside its sources
    * - START leaves the count
      - ``shift``, ``blocks``, ``clipped_clear``
      - fails
