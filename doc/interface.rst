@@ -129,8 +129,8 @@ count, so whenever DONE reads 1, CLIPPED holds the run's final count. A run
 renders one strip, at most 2,048 x 12 = 24,576 intensities, so the count
 never wraps and has no saturation. The START that begins a run clears the
 count, at the edge that clears DONE, and so does core reset; fabric reset
-leaves it unchanged. Reads are allowed at any time. A write to CLIPPED is
-ignored and answered OKAY, as a write to ID is.
+leaves it unchanged. Reads are allowed at any time. A write to CLIPPED has
+no effect and is answered with ERROR, as a write to ID is (section 2.1).
 
 2.3 Memory map
 --------------
@@ -262,7 +262,7 @@ Parameter write and tap_pass together    the write applies to the next pass
 CLIPPED read while beats are accepted    the count of the beats accepted up to
                                          two edges before the read's capture
                                          edge (release 1.1)
-CLIPPED write                            ignored, OKAY (release 1.1)
+CLIPPED write                            ERROR, no effect (release 1.1)
 START and a full-scale strobe together   cannot meet: START is taken only while
                                          BUSY is 0, after the run's last beat
                                          has been counted (release 1.1)

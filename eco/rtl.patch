@@ -1,3 +1,28 @@
+diff -ru a/rtl/top/rr_ahb_slave.sv b/rtl/top/rr_ahb_slave.sv
+--- a/rtl/top/rr_ahb_slave.sv
++++ b/rtl/top/rr_ahb_slave.sv
+@@ -106,17 +106,20 @@
+   logic weight_map_window;
+   logic kernel_grid_window;
+   logic identifier_write;
++  logic clipped_write;
+   logic static_error;
+ 
+   assign register_window    = (request_address[15:6] == '0) & (request_address[5:2] <= 4'd13);
+   assign weight_map_window  = request_address[15:12] == 4'h4;
+   assign kernel_grid_window = request_address[15];
+   assign identifier_write   = request_write & (request_address == '0);
++  assign clipped_write      = request_write & (request_address == 14'd3);
+ 
+   assign static_error = (held_size != 3'd2)
+                       | (held_byte_offset != 2'd0)
+                       | !(register_window | weight_map_window | kernel_grid_window)
+-                      | identifier_write;
++                      | identifier_write
++                      | clipped_write;
+ 
+   // --------------------------------------------------------------------------
+   // Transfer sequence
 diff -ru a/rtl/top/rr_core.sv b/rtl/top/rr_core.sv
 --- a/rtl/top/rr_core.sv
 +++ b/rtl/top/rr_core.sv
