@@ -86,7 +86,7 @@ eco-faults: eco-cases
 # Each side of the patch is synthesized alone, and its cells are listed for
 # the placement stage under the register names of the whole patched netlist.
 ECO_NETLIST        = $(ECO_DIR)/synth/rr_core.v
-ECO_PATCH_MODULES  = rr_clip_strobe_eco rr_clip_count_eco
+ECO_PATCH_MODULES  = rr_clip_strobe_eco rr_clip_count_eco rr_clip_write_eco
 ECO_PATCH_NETLISTS = $(foreach module,$(ECO_PATCH_MODULES),$(ECO_DIR)/patch/$(module)/$(module).v)
 ECO_CELLS          = $(ECO_DIR)/patch/cells.tcl
 
@@ -94,6 +94,7 @@ $(ECO_CELLS): $(ECO_PATCH_NETLISTS) $(ECO_NETLIST) flow/eco_cells.py
 	$(PYTHON_EXE) flow/eco_cells.py --reference $(ECO_NETLIST) \
 	  --module $(ECO_DIR)/patch/rr_clip_strobe_eco/rr_clip_strobe_eco.v:u_output_unit.:eco_strobe \
 	  --module $(ECO_DIR)/patch/rr_clip_count_eco/rr_clip_count_eco.v:u_host.u_register_block.:eco_count \
+	  --module $(ECO_DIR)/patch/rr_clip_write_eco/rr_clip_write_eco.v:u_host.u_ahb_slave.:eco_write \
 	  > $@.tmp
 	mv $@.tmp $@
 

@@ -110,13 +110,13 @@ except = ["u_output_unit.clip_strobe*", "u_host.u_register_block.clipped*"]
 reason = "release 1.1 adds the two full-scale strobe flops and the 15 CLIPPED count flops, which are new sinks on existing leaves of the core_clk tree"
 
 # ECO figures
-# cells_added: the patch's synthesized size, 110 cells (17 flops and 93
-# gates), 35 tap buffers that keep the port paths' loads small and 16 strobe
-# repeaters make the 161 cells of the ECO's cell list. The patch's own repair
+# cells_added: the patch's synthesized size, 121 cells (17 flops and 104
+# gates), 36 tap buffers that keep the 1.0 paths' loads small and 16 strobe
+# repeaters make the 173 cells of the ECO's cell list. The patch's own repair
 # may add up to 24 buffers; the closing run took 18.
 [[goal]]
 figure = "cells_added"
-max = 185
+max = 197
 
 # cells_removed, cells_resized, cells_moved: the patch ORs the count into the
 # read data and removes, resizes and moves no 1.0 cell.
@@ -132,12 +132,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# nets_rerouted: the patch's nets are its 179 new nets and the 68 1.0 nets
-# that gain or lose a pin (the inputs that the patch reads, the read data
-# register's inputs, the clock leaves, scan_en and scan inputs), 247 in all.
-# The router may move the wire of a 1.0 net beside the patch to make way; up
-# to 25 such nets, a tenth of the patch's nets, are allowed. The closing run
-# moved 15.
+# nets_rerouted: the patch's nets are its 191 new nets and the 83 1.0 nets
+# that gain or lose a pin (the inputs that the patch reads, the inputs of
+# the read data register and of the three AHB slave registers that a refused
+# write steers, the clock leaves, scan_en and scan inputs), 274 in all. The
+# router may move the wire of a 1.0 net beside the patch to make way; up to
+# 27 such nets, a tenth of the patch's nets, are allowed. The closing run
+# moved 13.
 [[goal]]
 figure = "nets_rerouted"
-max = 272
+max = 301

@@ -125,6 +125,33 @@ for {set bit 0} {$bit < 4} {incr bit} {
     [pin_net [register "u_host.u_ahb_slave.request_address\[[expr {$bit + 2}]\]"] QN]
 }
 
+set hresetn_net [[$block findBTerm hresetn] getNet]
+dict set bind rr_clip_write_eco hresetn $hresetn_net
+dict set bind rr_clip_write_eco decode [pin_net [$block findInst u_host.u_ahb_slave.u_data_gate.u_icg] ENA]
+dict set bind rr_clip_write_eco request_write_n [pin_net [register u_host.u_ahb_slave.request_write] QN]
+dict set bind rr_clip_write_eco request_n [pin_net [register u_host.u_ahb_slave.request] QN]
+for {set bit 0} {$bit < 14} {incr bit} {
+  dict set bind rr_clip_write_eco "request_address_n\[$bit\]" \
+    [pin_net [register "u_host.u_ahb_slave.request_address\[[expr {$bit + 2}]\]"] QN]
+}
+
+# The three AHB slave registers that a refused write steers, and the read
+# data register, keep their 1.0 inputs as terms of the new logic.
+set steered_pins {}
+foreach {port base} {
+  "state_next\[0\]" "u_host.u_ahb_slave.slave_state\[0\]"
+  "state_next\[1\]" "u_host.u_ahb_slave.slave_state\[1\]"
+  hresp_next          u_host.u_ahb_slave.hresp
+  request_next        u_host.u_ahb_slave.request
+} {
+  set pin [[register $base] findITerm D]
+  dict set bind rr_clip_write_eco $port [$pin getNet]
+  set output [string map {_next _eco} $port]
+  set net [new_net "eco_[string map {[ _ ] {}} $output]"]
+  dict set bind rr_clip_write_eco $output $net
+  lappend steered_pins $pin $net
+}
+
 # The read data register keeps its 1.0 input as one term of the new OR.
 set read_data_pins {}
 for {set bit 0} {$bit < 15} {incr bit} {
@@ -161,6 +188,7 @@ foreach entry $tapped_inputs {
 # the register block. The strobes take the same corners.
 set strobe_anchor_point [anchor_of $strobe_anchor]
 set count_anchor_point  [anchor_of $count_anchor]
+set write_anchor_point  [anchor_of $write_anchor]
 set route_start [lindex [dict get $registers [string map {* {}} $route_register]] 0]
 set route_points [list $strobe_anchor_point [centre $route_start]]
 set net [pin_net $route_start QN]
@@ -243,7 +271,7 @@ for {set strobe 0} {$strobe < 2} {incr strobe} {
   dict set bind rr_clip_count_eco "clip_strobe_n\[$strobe\]" $net
 }
 
-foreach module {rr_clip_strobe_eco rr_clip_count_eco} {
+foreach module {rr_clip_strobe_eco rr_clip_count_eco rr_clip_write_eco} {
   foreach cell [dict get $eco_modules $module] {
     lassign $cell name master_name pins
     set twin [scan_twin $master_name]
@@ -274,6 +302,10 @@ for {set bit 0} {$bit < 15} {incr bit} {
   $pin disconnect
   $pin connect [dict get $bind rr_clip_count_eco "read_data_eco\[$bit\]"]
 }
+foreach {pin net} $steered_pins {
+  $pin disconnect
+  $pin connect $net
+}
 puts "eco: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
 # ----------------------------------------------------------------------------
@@ -288,6 +320,8 @@ foreach inst $new_cells {
     dict set position $name [dict get $fixed_points $name]
   } elseif {[dict get $cell_module $name] eq "rr_clip_strobe_eco"} {
     dict set position $name $strobe_anchor_point
+  } elseif {[dict get $cell_module $name] eq "rr_clip_write_eco"} {
+    dict set position $name $write_anchor_point
   } else {
     dict set position $name $count_anchor_point
   }

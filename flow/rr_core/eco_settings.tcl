@@ -12,9 +12,11 @@ set eco_cell_list   build/eco/patch/cells.tcl
 # Placement
 # ----------------------------------------------------------------------------
 # Strobe cells gather at the port registers, count cells at the read data
-# register of the register block.
+# register of the register block, and the write refusal at the AHB slave's
+# state register.
 set strobe_anchor   {u_output_unit.port_data*}
 set count_anchor    {u_host.u_register_block.response_read_data*}
+set write_anchor    {u_host.u_ahb_slave.slave_state*}
 set place_rounds    8
 
 # Legalization moves a new cell this far at most (um, x and y).
@@ -30,6 +32,7 @@ set tapped_inputs {
                         {rr_clip_strobe_eco  port_data_n*        BUFx2_ASAP7_75t_L}
                         {rr_clip_strobe_eco  out_ready           BUFx2_ASAP7_75t_L}
                         {rr_clip_count_eco   core_reset_active   BUFx4_ASAP7_75t_L}
+                        {rr_clip_write_eco   hresetn             BUFx2_ASAP7_75t_L}
 }
 
 # ----------------------------------------------------------------------------
