@@ -63,7 +63,15 @@ diff -ru a/model/rr_model.py b/model/rr_model.py
          self.kernel_grid = {}
          self.weight_map = [0] * 256
  
-@@ -331,6 +345,8 @@
+@@ -324,13 +338,15 @@
+             self.kernel_grid[key] = replace_slice(
+                 self.kernel_grid.get(key, 0), z, data)
+             return True
+-        return address < 0x38 and address != REG_ID
++        return address < 0x38 and address not in (REG_ID, REG_CLIPPED)
+ 
+     def read(self, address):
+         if address == REG_ID:
              return 0x52520000 | self.lanes
          if address == REG_STATUS:
              return self.status
@@ -246,8 +254,8 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +        beats = rr.mask_beats(8, case.passes, case.first_pass, case.image)
 +        result = core.run(beats)
 +        self.assertEqual(core.read(rr.REG_CLIPPED), result.clipped)
-+        self.assertTrue(core.write(rr.REG_CLIPPED, 0))
-+        self.assertTrue(core.write(rr.REG_CLIPPED, 0xFFFFFFFF))
++        self.assertFalse(core.write(rr.REG_CLIPPED, 0))
++        self.assertFalse(core.write(rr.REG_CLIPPED, 0xFFFFFFFF))
 +        self.assertEqual(core.read(rr.REG_CLIPPED), result.clipped)
 +        core.write(rr.REG_PASSES, 0)
 +        self.assertFalse(core.write(rr.REG_CTRL, 1))

@@ -217,9 +217,9 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 -      if (result == RESULT_PENDING || result == RESULT_ABANDONED) begin
 -        report_error($sformatf("write of unnamed offset %04h: %s", addr, result_name(result)));
 -      end
-+    // CLIPPED reads 0 after reset, and a write is answered OKAY and ignored
++    // CLIPPED reads 0 after reset and refuses a write, as ID does
 +    read_expect(ADDR_CLIPPED, 32'h0);
-+    write_expect(ADDR_CLIPPED, 32'hFFFF_FFFF, 1'b0);
++    write_expect(ADDR_CLIPPED, 32'hFFFF_FFFF, 1'b1);
 +    read_expect(ADDR_CLIPPED, 32'h0);
 +
 +    // Offset 0x1C is inside the register range but unnamed, so OKAY reading
@@ -235,7 +235,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
      end
      check_settings();
  
-@@ -2410,6 +2480,241 @@
+@@ -2410,6 +2480,240 @@
    endtask
  
    // ==========================================================================
@@ -340,11 +340,10 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +      while (out_pass == pass && !out_held) begin
 +        read_clipped(value);
 +
-+        // Writes while a clipped beat waits: CLIPPED ignores them, and START
-+        // is refused
++        // Refused writes while a clipped beat waits
 +        if (pass == 1 && out_wait > 0 && !written) begin
-+          write_expect(ADDR_CLIPPED, 32'h0, 1'b0);
-+          write_expect(ADDR_CLIPPED, 32'hFFFF_FFFF, 1'b0);
++          write_expect(ADDR_CLIPPED, 32'h0, 1'b1);
++          write_expect(ADDR_CLIPPED, 32'hFFFF_FFFF, 1'b1);
 +          write_expect(ADDR_CTRL, 32'h1, 1'b1);
 +          written = 1'b1;
 +        end
@@ -402,8 +401,8 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +    end
 +    finish_run();
 +
-+    // Writes after the run
-+    write_expect(ADDR_CLIPPED, 32'h0, 1'b0);
++    // Refused write after the run
++    write_expect(ADDR_CLIPPED, 32'h0, 1'b1);
 +    read_expect(ADDR_CLIPPED, 32'(clip_final));
 +    out_mode = 0;
 +  endtask
@@ -477,7 +476,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
    // Main
    // ==========================================================================
  
-@@ -2430,6 +2735,8 @@
+@@ -2430,6 +2734,8 @@
        "reset_min":         test_reset_min();
        "shift":             test_shift();
        "stall":             test_stall();
@@ -486,7 +485,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
        default:             report_error($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -2514,6 +2821,14 @@
+@@ -2514,6 +2820,14 @@
      out_hold_until      = 0;
      out_stall_started   = 1'b0;
      out_random          = 32'h8765_4321;
@@ -625,30 +624,34 @@ diff -ru a/tb/host/rr_host_unit_tb.sv b/tb/host/rr_host_unit_tb.sv
      read_word(16'h001C, 32'd0);
  
      // IDLE and BUSY transfers and another slave between ours
-@@ -734,7 +811,7 @@
+@@ -734,10 +811,11 @@
  
      // Writes with no effect
      write_word(ADDRESS_CTRL, 32'hFFFF_FFFE);
 -    write_word(16'h000C, 32'hFFFF_FFFF);
-+    write_word(ADDRESS_CLIPPED, 32'hFFFF_FFFF);
++    write_word(ADDRESS_CLIPPED, 32'hFFFF_FFFF, EXPECT_ERROR);
      write_word(16'h001C, 32'hFFFF_FFFF);
      write_word(ADDRESS_STATUS, 32'hFFFF_FFFF);
      read_word(ADDRESS_STATUS, 32'd0);
-@@ -1182,6 +1259,102 @@
++    read_word(ADDRESS_CLIPPED, 32'd0);
+     drain();
+     check_settings();
+     if (run_starts != expected_run_starts) begin
+@@ -1182,6 +1260,102 @@
      check_settings();
    endtask
  
 +  task automatic test_clipped_count();
 +    read_captured(ADDRESS_CLIPPED);
 +
-+    // Strobes in every cycle while reads cross, writes to CLIPPED ignored
++    // Strobes in every cycle while reads cross, writes to CLIPPED refused
 +    start_run();
 +    strobes_random = 1'b1;
 +    for (int i = 0; i < 40; i++) begin
 +      read_captured((i % 4 == 3) ? ADDRESS_STATUS : ADDRESS_CLIPPED);
 +      if (i == 20) begin
-+        write_word(ADDRESS_CLIPPED, 32'h0000_7FFF);
-+        write_word(ADDRESS_CLIPPED, 32'h0);
++        write_word(ADDRESS_CLIPPED, 32'h0000_7FFF, EXPECT_ERROR);
++        write_word(ADDRESS_CLIPPED, 32'h0, EXPECT_ERROR);
 +      end
 +    end
 +
@@ -737,7 +740,7 @@ diff -ru a/tb/host/rr_host_unit_tb.sv b/tb/host/rr_host_unit_tb.sv
    task automatic test_both_resets();
      for (int delay = 0; delay < 8; delay++) begin
        int          word;
-@@ -1249,6 +1422,8 @@
+@@ -1249,6 +1423,8 @@
      test_core_reset_window();
      $display("%0t ps both resets", $time);
      test_both_resets();

@@ -12,6 +12,7 @@ import sys
 
 ECO_SRC = "build/eco/src"
 FAULT_ROOT = "build/eco/faults"
+AHB_SLAVE = "rtl/top/rr_ahb_slave.sv"
 OUTPUT_UNIT = "rtl/top/rr_output_unit.sv"
 REGISTER_BLOCK = "rtl/top/rr_register_block.sv"
 HOST_UNIT = ["rtl/common/rr_pkg.sv", "rtl/common/rr_sync.sv", "rtl/common/rr_clock_gate.sv", "rtl/top/rr_reset.sv",
@@ -23,9 +24,14 @@ TESTS = ["workload", "straddle", "row_end", "core_reset", "shift", "stall", "blo
 
 COUNT = "clipped <= clipped + 15'(clip_strobe[0]) + 15'(clip_strobe[1]);"
 CLEAR = "if (!core_reset_n || start_accept) begin"
+CLIPPED_DECODE = "| identifier_write\n                      | clipped_write;"
+REFUSED = "(start_request & !(start_settings_valid & !busy)));"
 
 # Name, what it does, whether the ports can show it, and its edits as
-# (file, text, replacement).
+# (file, text, replacement). The static decode refuses a write to CLIPPED
+# before the register block sees it, so write_loads lets the write through
+# and refuses it in the register block instead. Only the load then differs
+# from the patched RTL, and write_okay covers the response alone.
 FAULTS = [
     ("half_twice", "the low half is counted for the high half too", True,
      [(OUTPUT_UNIT, "(&port_data[31:16])", "(&port_data[15:0])")]),
@@ -41,9 +47,14 @@ FAULTS = [
     ("no_core_reset_clear", "core reset leaves the count", True,
      [(REGISTER_BLOCK, CLEAR, "if (start_accept) begin")]),
     ("write_loads", "a write to CLIPPED loads the count", True,
-     [(REGISTER_BLOCK, "    end else begin\n      " + COUNT,
+     [(AHB_SLAVE, CLIPPED_DECODE, "| identifier_write;"),
+      (REGISTER_BLOCK, REFUSED,
+       "(start_request & !(start_settings_valid & !busy))\n                             | (register_index == INDEX_CLIPPED));"),
+      (REGISTER_BLOCK, "    end else begin\n      " + COUNT,
        "    end else if (register_write && register_index == INDEX_CLIPPED) begin\n"
        "      clipped <= request_write_data[14:0];\n    end else begin\n      " + COUNT)]),
+    ("write_okay", "a write to CLIPPED is answered OKAY", True,
+     [(AHB_SLAVE, CLIPPED_DECODE, "| identifier_write;")]),
     ("both_once", "a beat with both halves at full scale adds 1", True,
      [(REGISTER_BLOCK, COUNT, "clipped <= clipped + 15'(clip_strobe[0] | clip_strobe[1]);")]),
     ("narrow_count", "the count wraps at 256", True,
