@@ -201,8 +201,8 @@ Every run that ends reads CLIPPED right after the STATUS read that shows
 DONE, and the value must equal the model's count for the case. Every checked
 core reset is followed by a read of CLIPPED that must give 0.
 ``test=ahb`` requires offset 0x000C to read 0 with OKAY after reset and to
-answer a write of all ones with OKAY and no effect. Offset 0x001C keeps its
-1.0 check.
+answer a write of all ones with ERROR and no effect, as the 1.0 bench
+requires of ID. Offset 0x001C keeps its 1.0 check.
 
 4.2 New tests
 -------------
@@ -225,11 +225,11 @@ The tests and their checks are listed below.
    * - Test
      - Checks
    * - ``test=clipped``
-     - ``fullscale`` renders with CLIPPED read through every burst. Each read must equal the count after one of the beats taken while it was in flight, and the count must never fall or pass the model's final count. 16 beats are held while reads pass. While a beat waits in the second burst, writes of 0 and all ones to CLIPPED answer OKAY and a START answers ERROR, and the count goes on. The last beat is held, so CLIPPED gives the count without it and STATUS shows BUSY. STATUS and CLIPPED are then read in turn while it is taken. Reads that ended before the release must show the run unfinished, reads issued well after it finished, and once a read shows the run finished every later read must. The run ends with the final count, which a later write leaves.
+     - ``fullscale`` renders with CLIPPED read through every burst. Each read must equal the count after one of the beats taken while it was in flight, and the count must never fall or pass the model's final count. 16 beats are held while reads pass. While a beat waits in the second burst, writes of 0 and all ones to CLIPPED and a START are answered with ERROR, and the count goes on. The last beat is held, so CLIPPED gives the count without it and STATUS shows BUSY. STATUS and CLIPPED are then read in turn while it is taken. Reads that ended before the release must show the run unfinished, reads issued well after it finished, and once a read shows the run finished every later read must. The run ends with the final count, which a later refused write to CLIPPED leaves.
    * - ``test=clipped_clear``
      - CLIPPED reads 0 after power-on and the final count after a ``fullscale`` run. A CTRL write of 0, a START refused for PASSES = 0 and a fabric reset while idle leave it. A START clears it before the first beat. A fabric reset while a clipped beat waits leaves it, and it grows once that beat is taken. A core reset while a clipped beat waits clears it.
    * - host unit bench
-     - The bench drives the strobes and run_done in place of the output unit and models the count and DONE edge by edge. Every read of CLIPPED and STATUS must equal the model at its capture edge, where the handshake's acknowledge rises: with random strobes in every cycle, across a fabric reset, and with the run's last strobe and run_done placed at each of 12 offsets from a read's request. A run of 24,576 full-scale intensities sets every bit of the count. A refused START keeps the count, and START and core reset clear it.
+     - The bench drives the strobes and run_done in place of the output unit and models the count and DONE edge by edge. Every read of CLIPPED and STATUS must equal the model at its capture edge, where the handshake's acknowledge rises: with random strobes in every cycle, across a fabric reset, and with the run's last strobe and run_done placed at each of 12 offsets from a read's request. A run of 24,576 full-scale intensities sets every bit of the count. Writes to CLIPPED while idle and while the strobes run must be answered with ERROR and leave the count. A refused START keeps the count, and START and core reset clear it.
 
 4.3 Faults
 ----------
@@ -240,6 +240,14 @@ test of the bench alone on it in the simulator. The tests that failed are
 given below. The first four faults were run in Verilator as well, with the
 same tests failing. The script also runs the patched host unit bench on each
 copy. Of the two patched units, that bench holds only the register block.
+
+The AHB slave refuses a write to CLIPPED in its static decode, so the write
+never reaches the register block. A load in the register block alone would
+therefore be masked, and was seen to pass ``ahb``, ``clipped`` and the host
+unit bench. The load fault also removes the refusal from the static decode
+and lets the register block answer the write with ERROR, so only the load
+differs from the patched RTL. The fault that answers OKAY removes the
+refusal alone.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +277,9 @@ copy. Of the two patched units, that bench holds only the register block.
    * - A write to CLIPPED loads the count
      - ``ahb``, ``clipped``
      - fails
+   * - A write to CLIPPED answered OKAY
+     - ``ahb``, ``clipped``
+     - fails
    * - A beat with both halves clipped adds 1
      - all tests whose cases have such beats, including both new tests
      - fails
@@ -291,9 +302,3 @@ At ``LANES`` = 8 every pass has 8 active columns, so no inactive column
 reaches the port in the bench. The model's tests check inactive columns at
 ``LANES`` = 5, 7 and 9. The largest count in the core bench is 258, so its
 bits 9 to 14 are set only in the host unit bench.
-
-Section 2.2 of the interface specification says that a write to CLIPPED is
-answered OKAY "as a write to ID is", but section 2.1, the 1.0 bench and the
-model answer a write to ID, a read-only register, with ERROR. The benches
-follow the meeting-request table of section 5 for CLIPPED (OKAY) and keep
-ERROR for ID.
