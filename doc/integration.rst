@@ -454,8 +454,9 @@ Offset   Release  Name      Access  Reset  Fields
                                            scale (0xFFFF)
 =======  =======  ========  ======  =====  ===============================================
 
-In both releases a write to 0x000C is ignored and answered OKAY, and bits
-31:15 read 0. The count is cleared by the START that begins a run and by
+A write to 0x000C has no effect in either release. Release 1.0 answers it
+OKAY, as a reserved offset, and release 1.1 answers it with ERROR, as a
+write to ID is answered. Bits 31:15 read 0. The count is cleared by the START that begins a run and by
 core reset, and a fabric reset leaves it unchanged. Whenever DONE reads 1,
 CLIPPED holds the final count of the run. The exact counting, its latency
 behind the output port and the outcome of a read while beats are accepted
