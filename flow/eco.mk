@@ -301,3 +301,8 @@ handoff: eco-final
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff-1.0
+
+# Picture of the patch and its strobe route on the routed ECO top
+doc/images/rr_core_eco_routed.png: $(ECO_LAYOUT)/final.def flow/rr_core/eco_picture.tcl
+	@mkdir -p $(@D)
+	$(VIEW_RUN) flow/rr_core/eco_picture.tcl
