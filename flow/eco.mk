@@ -281,12 +281,12 @@ $(ECO_RECORD)/net_slack.txt: $(ECO_RECORD)/wiring.txt $(ECO_SIGNOFF_DIR)/parasit
 .PHONY: eco-record
 eco-record: $(ECO_RECORD)/wiring.txt $(ECO_RECORD)/net_slack.txt
 
-# The ECO in CI: the final database, the equivalence of its netlist, the top
-# row pair and the 1.0 rebuild. Views, GDS, scan shift and sign-off are left
-# to make signoff, to keep CI near half an hour.
+# The ECO in CI: the final database, the equivalence of its netlist and the
+# 1.0 rebuild. Views, GDS, the top row check, scan shift and sign-off are
+# left to make signoff, to keep CI near half an hour.
 .PHONY: eco-ci
 eco-ci: $(ECO_LAYOUT)/final.odb
-	$(MAKE) --no-print-directory $(ECO_CHECKS)/equivalence.txt $(ECO_CHECKS)/top_rows.txt $(ECO_CHECKS)/release_1v0.txt
+	$(MAKE) --no-print-directory $(ECO_CHECKS)/equivalence.txt $(ECO_CHECKS)/release_1v0.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off

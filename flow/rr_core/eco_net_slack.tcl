@@ -60,6 +60,30 @@ foreach mode {func shift} {
   }
 }
 
+# Endpoints of the patch, setup at SS and hold at FF in func mode
+read_constraints func
+set endpoints {
+  {strobe flops      u_output_unit.clip_strobe*/D}
+  {count flops       u_host.u_register_block.clipped*/D}
+  {read data         u_host.u_register_block.response_read_data*/D}
+  {AHB slave state   u_host.u_ahb_slave.slave_state*/D}
+  {AHB slave hresp   u_host.u_ahb_slave.hresp*/D}
+  {AHB slave request u_host.u_ahb_slave.request$*/D}
+}
+set paths [open [file rootname $table]_endpoints.txt w]
+puts $paths [format "%-20s %6s %12s %12s" endpoints pins setup_ss_ps hold_ff_ps]
+foreach entry $endpoints {
+  set label [lrange $entry 0 end-1]
+  set pins [get_pins -quiet [lindex $entry end]]
+  if {![llength $pins]} {
+    error "eco_net_slack: no pins match [lindex $entry end]"
+  }
+  set setup [worst [lmap pin $pins {get_property $pin slack_max}]]
+  set hold  [worst [lmap pin $pins {get_property $pin slack_min}]]
+  puts $paths [format "%-20s %6d %12s %12s" [join $label] [llength $pins] $setup $hold]
+}
+close $paths
+
 set out [open $table w]
 puts $out [format "%-13s %-40s %10s %10s %10s %10s" change net func_setup func_hold shift_setup shift_hold]
 foreach entry $nets {
