@@ -13,6 +13,20 @@ rr_core,setup_slack_ns,0.009735
 rr_core,synth_cells,22836
 rr_core,timed_endpoints,51024
 rr_core,wire_length_um,674399
+rr_core-eco,bench_pass_cycles,1452
+rr_core-eco,cell_area_um2,7516.94
+rr_core-eco,core_area_um2,170584
+rr_core-eco,die_area_um2,174172
+rr_core-eco,excepted_endpoints,1398
+rr_core-eco,exceptions,10
+rr_core-eco,hold_slack_ns,0.008693
+rr_core-eco,max_delays_ns,6.74
+rr_core-eco,period_ns,0.7407
+rr_core-eco,power_mw,237.658
+rr_core-eco,setup_slack_ns,0.007018
+rr_core-eco,synth_cells,22930
+rr_core-eco,timed_endpoints,51092
+rr_core-eco,wire_length_um,678400
 rr_tile,bench_pass_cycles,1452
 rr_tile,cell_area_um2,4148.99
 rr_tile,core_area_um2,6307.89
