@@ -28,7 +28,9 @@ def level_drop(level, report, layout):
         raise CheckError(f"{level}: cannot read {report}: {error.strerror}")
     except ValueError:
         raise CheckError(f"{level}: {report} is not JSON")
-    if data.get("name") != level:
+    # A configuration of a level is named after it, as rr_core-eco is.
+    name = str(data.get("name"))
+    if name != level and not name.startswith(level + "-"):
         raise CheckError(f"{level}: {report} is the report of {data.get('name')}")
     drop = data.get("figures", {}).get("ir_drop_pct")
     if not isinstance(drop, (int, float)):
