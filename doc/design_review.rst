@@ -160,7 +160,7 @@ its severity, the fix and the test or run that covers it.
      - high
      - The output port registers sit at the east edge and the register block's read multiplexer in the west channel, about 350 um apart, so 15 count bits or any strobe must cross the die within one cycle, with no exception.
      - The count sits beside the register block and is fed by two registered strobes from flops beside the port registers. Each strobe crosses through eight repeaters placed along the route of ``run_done``, and the count logic takes the strobes last.
-     - sign-off ``slack`` of the ECO configuration, the strobe path in the ECO run record
+     - sign-off ``slack`` of the ECO configuration (strobe path into the count +33.9 ps at SS), the ECO run record, section 4
    * - E2
      - medium
      - The two top cell rows carry no logic because their VDD rail is fed from below only (the plan, section 10.3). The routed 1.0 database keeps them free without a blockage, so an ECO legalizer can fill them.
@@ -175,7 +175,7 @@ its severity, the fix and the test or run that covers it.
      - medium
      - The incremental router can move 1.0 nets near the edit, among them the bottom-row column feeds that set the release's +9.3 ps at SS. A bound on ``nets_rerouted`` cannot be read off the synthesized patch alone.
      - The bound is the patch's nets plus a stated allowance for moved neighbours. Every 1.0 net whose wiring changed is listed with its slack on sign-off's extraction.
-     - goal ``nets_rerouted``, the changed-net table in the ECO run record
+     - goal ``nets_rerouted`` (287 of at most 301), the changed-net table in the ECO run record, section 5
    * - E5
      - low
      - A 24-bit saturating count cannot reach saturation within one run, so its saturation logic would serve no function.

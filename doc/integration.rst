@@ -495,11 +495,17 @@ the ECO's routed top with every tile's parasitics are given below.
 ----------
 
 The power, the static IR drop and the mean clock arrivals of release 1.1
-are given by the ECO's own sign-off run, on the basis of section 4.4. Its
-power table shows the tiles, the SRAMs' Liberty power and the SRAM
-estimates as rows of their own, which add up to the total. That run has not
-been made on the ECO's final layout, so these figures of release 1.1 are
-not given yet, and those of sections 4.3, 4.4 and 5.1 are release 1.0's.
+are those of the sign-off run of the ECO configuration, on the basis of
+section 4.4. The power table gives the tiles, the SRAMs' Liberty power and
+the SRAM estimates as rows of their own, which add up to the total. The
+ECO adds 21.7 um2 of cells to the top and changes the total by less than
+0.1 mW.
+
+.. include:: generated/1v1/power.rst
+
+.. include:: generated/1v1/ir_drop.rst
+
+.. include:: generated/1v1/clock_arrival.rst
 
 12.6 Views
 ----------

@@ -15,6 +15,68 @@ integration-tables` makes from the current layouts and sign-off reports.
 
 <img src="doc/images/rr_core_routed.png" alt="rr_core after routing" width="360">
 
+## Release 1.1
+
+Release 1.1 adds the read-only register CLIPPED at offset 0x000C, the count
+of full-scale intensities of the current or last run (interface
+specification, sections 2.2, 5 and 6). It is built as a functional ECO on
+the routed release 1.0 top; rr_tile does not change. The RTL, testbench
+and model of release 1.0 stay as they are, and the 1.1 changes are the
+patches in `eco/`, which `make eco-sources` applies to a copy under
+`build/eco/src`. `make eco` rebuilds the 1.0 top, byte for byte, and runs
+the ECO's layout stages on it: the patch's cells go into free sites with
+every 1.0 cell locked, two registered strobes cross the die through
+repeaters along the route of `run_done`, the new flops join the nearest
+scan chains, and the router completes the patch's nets around the 1.0
+wiring. The change, its figures and the attempts that failed are in
+"Release 1.1 ECO of rr_core" ([runs/eco_1v1.rst](runs/eco_1v1.rst)), and
+the review of the change is section 3 of the design review table.
+
+<img src="doc/images/rr_core_eco_routed.png" alt="the ECO's cells and strobe route on the routed top" width="360">
+
+The sign-off run of the ECO configuration (`signoff/rr_core_eco.toml`, on
+the ECO built from commit 279bff8) ended in **SIGNOFF PASS** with its
+frozen table and every goal met, and the tile's run in **SIGNOFF PASS**.
+The table gives the targets of the ECO build against its figures, from
+that run unless the source names another.
+
+| Target | Limit | rr_core, release 1.1 ECO | Source |
+|---|---|---|---|
+| Frozen against the routed 1.0 top | ports, pins, pin order, outline, placement, clock tree | 7 of 7 pass, the 17 new flops listed | sign-off `frozen` |
+| Cells added | at most 197 | 191 | sign-off `goals` |
+| Cells removed, resized, moved | 0 | 0, 0, 0 | sign-off `goals` |
+| Nets rerouted | at most 301 | 287 (191 new, 83 with new pins, 13 moved) | sign-off `goals`, make eco-record |
+| Setup slack at SS, func | >= 0 | +7.0 ps (1.0: +9.3 ps) | sign-off `slack` |
+| Hold slack at FF | >= 0 | +8.7 ps (1.0: +8.7 ps) | sign-off `slack` |
+| Setup slack at SS, shift | >= 0 | +25.3 ps | sign-off `slack` |
+| Flat setup and hold across the hierarchy, SS and FF | >= 0 | +8.7 ps setup, +10.0 ps hold | make eco-checks |
+| Clock insertion and skew | 650 ps, 120 ps | 607.2 ps, 74.9 ps | make eco-checks |
+| Static IR drop | 2.5% top, 3% in all | 1.94% VDD, 1.87% VSS | sign-off `ir` |
+| Utilization, routed | 62% within one point | 61.6% | make eco-checks |
+| Power, workload at TT | | 237.7 mW | sign-off `power` |
+| DRC, LVS, router violations | 0 | pass, pass, 0 | sign-off `drc`, `lvs`, `routing` |
+| Equivalence with the patched RTL | proved | sign-off `equiv` and `rtl` pass; eqcheck proves the laid-out netlist | make eco-checks |
+| Line and branch coverage | 90% | 99.5%, 98.8% | sign-off `coverage` |
+| Mutants caught | 85% and 70% | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Bench time, all runs | 40 s | 44 s on a loaded machine, **not met** | sign-off `bench` note |
+| Scan shift through every chain | pass | 32 chains pass | make eco-checks |
+
+`make signoff` rebuilds everything from a clean checkout and signs off the
+current release: rr_tile, then the ECO configuration of rr_core, then the
+own checks on the ECO database (`make eco-checks`). Release 1.0 is still
+built and signed off with `make signoff-1.0`, which runs the 1.0 top's own
+configuration (`signoff/rr_core.toml`). `make handoff` builds the 1.1
+views from the ECO database, and `make handoff-1.0` those of 1.0. CI runs
+the ECO to its final database with the equivalence of its netlist and the
+1.0 rebuild check; the ECO's sign-off, views, GDS, scan shift and top row
+check are covered by `make signoff`.
+
+Open for release 1.1: the bench takes over the 40 s aim when the machine is
+loaded, no mutant of the sign-off draw falls in the new logic (eleven
+hand-made faults in `make eco-faults` stand in), and the count's one-cycle
+latency is seen only by the host unit bench. The four 1.0 mutant survivors
+and the flat checks' timer stay open as in release 1.0.
+
 ## Release 1.0
 
 Release 1.0 is commit 65537ee. From a clean checkout of that commit,
