@@ -210,11 +210,12 @@ requires of ID. Offset 0x001C keeps its 1.0 check.
 Both new tests run at the end of the second bench run, on the kernel grid
 that ``test=straddle`` loads. They use output mode 3 of the bench, in which
 each beat is first offered with out_ready low, so that the bench sees its
-data before it is taken. A beat with a full-scale intensity is then held for
-40 cycles when its index is a multiple of 9, and the test can hold one such
-beat until it releases it. The ``fullscale`` case has 258 of its 288
-intensities at full scale, exact and saturated in both halves, and beats
-with both, one or neither half clipped.
+data before it is taken. The test can then hold the first beat with a
+full-scale intensity from a chosen index on until it releases it. The
+``fullscale`` case has 258 of its 288 intensities at full scale, exact and
+saturated in both halves, and beats with both, one or neither half clipped.
+``test=clipped`` renders it once in full and ``test=clipped_clear`` up to its
+first burst.
 
 The tests and their checks are listed below.
 
@@ -225,9 +226,9 @@ The tests and their checks are listed below.
    * - Test
      - Checks
    * - ``test=clipped``
-     - ``fullscale`` renders with CLIPPED read through every burst. Each read must equal the count after one of the beats taken while it was in flight, and the count must never fall or pass the model's final count. 16 beats are held while reads pass. While a beat waits in the second burst, writes of 0 and all ones to CLIPPED and a START are answered with ERROR, and the count goes on. The last beat is held, so CLIPPED gives the count without it and STATUS shows BUSY. STATUS and CLIPPED are then read in turn while it is taken. Reads that ended before the release must show the run unfinished, reads issued well after it finished, and once a read shows the run finished every later read must. The run ends with the final count, which a later refused write to CLIPPED leaves.
+     - ``fullscale`` renders with CLIPPED read through every burst. Each read must equal the count after one of the beats taken while it was in flight, and the count must never fall or pass the model's final count. The first beat of the second burst is held. While it waits, writes of 0 and all ones to CLIPPED and a START are answered with ERROR, and CLIPPED must give exactly the count of the beats ahead of it. The last beat is held, so CLIPPED gives the count without it and STATUS shows BUSY. STATUS and CLIPPED are then read in turn while it is taken. Reads that ended before the release must show the run unfinished, reads issued well after it finished, and once a read shows the run finished every later read must. The run ends with the final count, which a refused write to CLIPPED, a CTRL write of 0, a START refused for PASSES = 0 and a fabric reset leave. A second START clears it long before the first beat, and a core reset ends that run.
    * - ``test=clipped_clear``
-     - CLIPPED reads 0 after power-on and the final count after a ``fullscale`` run. A CTRL write of 0, a START refused for PASSES = 0 and a fabric reset while idle leave it. A START clears it before the first beat. A fabric reset while a clipped beat waits leaves it, and it grows once that beat is taken. A core reset while a clipped beat waits clears it.
+     - CLIPPED reads 0 after power-on. ``fullscale`` renders until a clipped beat of the first burst waits with a count above 0. A fabric reset while it waits leaves the count, and the count grows once that beat is taken. A core reset while a later clipped beat waits clears it.
    * - host unit bench
      - The bench drives the strobes and run_done in place of the output unit and models the count and DONE edge by edge. Every read of CLIPPED and STATUS must equal the model at its capture edge, where the handshake's acknowledge rises: with random strobes in every cycle, across a fabric reset, and with the run's last strobe and run_done placed at each of 12 offsets from a read's request. A run of 24,576 full-scale intensities sets every bit of the count. Writes to CLIPPED while idle and while the strobes run must be answered with ERROR and leave the count. A refused START keeps the count, and START and core reset clear it.
 
@@ -263,13 +264,13 @@ refusal alone.
      - ``stall``, ``clipped``, ``clipped_clear``
      - passes, the fault is outside its sources
    * - START leaves the count
-     - ``shift``, ``blocks``, ``clipped_clear``
+     - ``shift``, ``blocks``, ``clipped``
      - fails
    * - Fabric reset clears the count
-     - ``clipped_clear``
+     - ``clipped``, ``clipped_clear``
      - fails
    * - A refused START clears the count
-     - ``clipped``, ``clipped_clear``
+     - ``clipped``
      - fails
    * - Core reset leaves the count
      - ``ahb``, ``clipped``, ``clipped_clear``
@@ -284,7 +285,7 @@ refusal alone.
      - all tests whose cases have such beats, including both new tests
      - fails
    * - The count wraps at 256
-     - ``clipped``, ``clipped_clear``
+     - ``clipped``
      - fails
    * - The count lags the port by two cycles
      - none

@@ -1,7 +1,7 @@
 diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 --- a/tb/rr_core_tb.sv
 +++ b/tb/rr_core_tb.sv
-@@ -24,15 +24,24 @@
+@@ -24,15 +24,20 @@
    localparam int    BAND_ROWS    = 22;
    localparam int    TAPS         = 121;
    localparam int    KERNELS      = 6;
@@ -13,10 +13,6 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +  localparam string CASE_ROOT      = "build/eco/src/tests/cases/";
 +  localparam string FULLSCALE_CASE = "fullscale";
 +
-+  // Beats with a full-scale intensity held against out_ready in mode 3
-+  localparam int CLIP_HOLD       = 40;
-+  localparam int CLIP_HOLD_EVERY = 9;
-+
    // Core resets this many cycles ahead of a burst that is due
    localparam int RESULT_RESET_LEADS [3] = '{20, 32, 44};
  
@@ -27,7 +23,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
    localparam logic [15:0] ADDR_PASSES     = 16'h0010;
    localparam logic [15:0] ADDR_FIRST_PASS = 16'h0014;
    localparam logic [15:0] ADDR_SHIFT      = 16'h0018;
-@@ -46,6 +55,7 @@
+@@ -46,6 +51,7 @@
    localparam logic [31:0] STATUS_DONE       = 32'h0000_0002;
    localparam logic [31:0] STATUS_SAMPLE_ERR = 32'h0000_0100;
    localparam logic [23:0] ID_CODE           = 24'h5252_00;
@@ -35,7 +31,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
  
    localparam logic [1:0] TRANS_IDLE   = 2'b00;
    localparam logic [1:0] TRANS_BUSY   = 2'b01;
-@@ -705,28 +715,33 @@
+@@ -705,28 +711,33 @@
    logic [47:0] setup_mem [SETUP_DEPTH];
    logic [67:0] mask_mem  [MASK_DEPTH];
    logic [35:0] out_mem   [OUT_DEPTH];
@@ -73,7 +69,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
      if (setup_count < 1 || setup_count > SETUP_DEPTH || mask_count < 1 || mask_count > MASK_DEPTH ||
          out_count < 1 || out_count > OUT_DEPTH) begin
        abort_bench($sformatf("case %s: counts %0d %0d %0d exceed the bench's arrays", name, setup_count,
-@@ -773,8 +788,19 @@
+@@ -773,8 +784,19 @@
          break;
        end
      end
@@ -95,13 +91,11 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
    endtask
  
    // ==========================================================================
-@@ -983,9 +1009,19 @@
+@@ -983,9 +1005,16 @@
    int          out_hold_until;
    logic        out_stall_started;
    logic [31:0] out_random;
 +  int          out_index;
-+  int          out_wait;
-+  int          out_holds;
 +  int          out_hold_index;
 +  logic        out_held;
 +  logic        out_release;
@@ -109,19 +103,17 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
    // Mode 0 is always ready. Mode 1 is random. Mode 2 holds out_ready low for
    // longer than two passes after the first valid beat, then goes random.
 +  // Mode 3 offers each beat with out_ready low first, so that its data is
-+  // seen before it is taken. A beat with a full-scale intensity then waits
-+  // CLIP_HOLD cycles if its index is a multiple of CLIP_HOLD_EVERY, and the
-+  // first one from out_hold_index on waits until out_release.
++  // seen before it is taken. The first beat with a full-scale intensity from
++  // out_hold_index on then waits until out_release.
    always @(posedge core_clk) begin
      out_random = xorshift(out_random);
      case (out_mode)
-@@ -1003,6 +1039,28 @@
+@@ -1003,6 +1032,23 @@
            out_ready <= out_random[0];
          end
        end
 +      3: begin
 +        if (!seen_out_valid || seen_out_ready) begin
-+          out_wait  = 0;
 +          out_held  = 1'b0;
 +          out_ready <= 1'b0;
 +        end else if (seen_out_data[15:0] != FULL_SCALE && seen_out_data[31:16] != FULL_SCALE) begin
@@ -133,10 +125,6 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +            out_release    = 1'b0;
 +          end
 +          out_ready <= !out_held;
-+        end else if (out_index % CLIP_HOLD_EVERY == 0 && out_wait < CLIP_HOLD) begin
-+          out_holds += int'(out_wait == 0);
-+          out_wait++;
-+          out_ready <= 1'b0;
 +        end else begin
 +          out_ready <= 1'b1;
 +        end
@@ -144,7 +132,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
        default: begin
          out_ready <= 1'b1;
        end
-@@ -1020,7 +1078,6 @@
+@@ -1020,7 +1066,6 @@
    int          mask_stored;
    int          mask_expected;
    int          mask_dropped;
@@ -152,7 +140,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
    int          out_limit;
    int          out_pass;
    int          out_pass_beat;
-@@ -1270,6 +1327,7 @@
+@@ -1270,6 +1315,7 @@
      mask_offer_index    = 0;
      mask_reload         = 1'b1;
      out_stall_started   = 1'b0;
@@ -160,7 +148,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
  
      @(negedge hclk);
      ahb_push(1'b1, ADDR_CTRL, 32'h1, SIZE_WORD, TRANS_NONSEQ, id);
-@@ -1296,6 +1354,7 @@
+@@ -1296,6 +1342,7 @@
    task automatic finish_run();
      logic [31:0] status;
      logic [31:0] expected;
@@ -168,7 +156,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
      host_clock_stop();
      while (out_index < out_limit) begin
        @(negedge core_clk);
-@@ -1313,8 +1372,13 @@
+@@ -1313,8 +1360,13 @@
      if (status !== expected) begin
        report_error($sformatf("case %s: STATUS %08h after the run, expected %08h", case_name, status, expected));
      end
@@ -184,7 +172,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
    endtask
  
    // Last burst end minus first, against the sum of the passes in between.
-@@ -1438,13 +1502,16 @@
+@@ -1438,13 +1490,16 @@
    task automatic check_after_core_reset();
      int status_id;
      int ctrl_id;
@@ -201,7 +189,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
      check_settings();
      check_memory_sample();
    endtask
-@@ -1545,18 +1612,21 @@
+@@ -1545,18 +1600,21 @@
      write_expect(ADDR_ID, 32'h0000_00FF, 1'b1);
      read_expect(ADDR_ID, {ID_CODE, 8'(lanes)});
  
@@ -235,7 +223,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
      end
      check_settings();
  
-@@ -2410,6 +2480,240 @@
+@@ -2410,6 +2468,257 @@
    endtask
  
    // ==========================================================================
@@ -285,15 +273,25 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +    host_clock_start();
 +  endtask
 +
++  task automatic release_held_beat();
++    @(negedge core_clk);
++    out_release = 1'b1;
++    while (out_held || out_release) begin
++      @(negedge core_clk);
++    end
++  endtask
++
 +  // ==========================================================================
 +  // Test: full-scale count through a run
 +  // ==========================================================================
 +
 +  task automatic test_clipped();
 +    logic [31:0] value;
++    logic [31:0] passes;
 +    int          both;
 +    int          low;
 +    int          high;
++    int          burst;
 +    int          first;
 +    int          id;
 +    logic        written;
@@ -324,10 +322,11 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +    end
 +    read_expect(ADDR_CLIPPED, 32'h0);
 +
-+    // Reads through every burst. The run's last beat is held.
++    // Reads through every burst. The first beat of the second burst and the
++    // run's last beat are held.
++    burst          = ROWS * pass_row_beats[0];
 +    out_mode       = 3;
-+    out_hold_index = out_count - 1;
-+    out_holds      = 0;
++    out_hold_index = burst;
 +    clip_reads     = 0;
 +    written        = 1'b0;
 +    begin_run(1'b0);
@@ -337,22 +336,29 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +        @(negedge core_clk);
 +      end while (!out_valid);
 +      host_clock_start();
-+      while (out_pass == pass && !out_held) begin
++      while (out_pass == pass && !(out_held && written)) begin
 +        read_clipped(value);
 +
-+        // Refused writes while a clipped beat waits
-+        if (pass == 1 && out_wait > 0 && !written) begin
++        // Refused writes while the beat waits
++        if (out_held && !written) begin
 +          write_expect(ADDR_CLIPPED, 32'h0, 1'b1);
 +          write_expect(ADDR_CLIPPED, 32'hFFFF_FFFF, 1'b1);
 +          write_expect(ADDR_CTRL, 32'h1, 1'b1);
-+          written = 1'b1;
++          read_clipped(value);
++          if (value !== 32'(clip_prefix[burst])) begin
++            report_error($sformatf("CLIPPED %0d while beat %0d waits, %0d beats ahead of it give %0d", value,
++                                   out_index, burst, clip_prefix[burst]));
++          end
++          release_held_beat();
++          out_hold_index = out_count - 1;
++          written        = 1'b1;
 +        end
 +      end
 +    end
 +    if (!written) begin
 +      report_error("no beat waited in the second burst");
 +    end
-+    note($sformatf("case %s: %0d reads of CLIPPED in the bursts, %0d beats held", case_name, clip_reads, out_holds));
++    note($sformatf("case %s: %0d reads of CLIPPED in the bursts", case_name, clip_reads));
 +
 +    // The last beat waits, so neither DONE nor its count is there yet
 +    read_clipped(value);
@@ -400,27 +406,11 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +      end
 +    end
 +    finish_run();
-+
-+    // Refused write after the run
-+    write_expect(ADDR_CLIPPED, 32'h0, 1'b1);
-+    read_expect(ADDR_CLIPPED, 32'(clip_final));
 +    out_mode = 0;
-+  endtask
-+
-+  // ==========================================================================
-+  // Test: what clears the full-scale count
-+  // ==========================================================================
-+
-+  task automatic test_clipped_clear();
-+    logic [31:0] value;
-+    logic [31:0] passes;
-+    logic [31:0] held;
-+
-+    start_bench();
-+    read_expect(ADDR_CLIPPED, 32'h0);
-+    run_case(FULLSCALE_CASE, 1'b0);
 +
 +    // Writes that start no run
++    write_expect(ADDR_CLIPPED, 32'h0, 1'b1);
++    read_expect(ADDR_CLIPPED, 32'(clip_final));
 +    write_expect(ADDR_CTRL, 32'h0, 1'b0);
 +    read_expect(ADDR_CLIPPED, 32'(clip_final));
 +    passes = reg_image[4];
@@ -433,14 +423,33 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +    pulse_reset(1'b0, 1'b1);
 +    read_expect(ADDR_CLIPPED, 32'(clip_final));
 +
-+    // START clears the count before any beat
-+    out_mode       = 3;
-+    out_hold_index = out_count / 3;
++    // START clears the count long before the first beat. A core reset then
++    // ends the run.
 +    begin_run(1'b0);
 +    read_clipped(value);
 +    read_expect(ADDR_STATUS, STATUS_BUSY);
++    pulse_reset(1'b1, 1'b0);
++    wait_core_reset_window();
++  endtask
 +
-+    // Fabric reset with a clipped beat waiting in the second burst
++  // ==========================================================================
++  // Test: resets with a clipped beat waiting
++  // ==========================================================================
++
++  task automatic test_clipped_clear();
++    logic [31:0] value;
++    logic [31:0] held;
++
++    start_bench();
++    read_expect(ADDR_CLIPPED, 32'h0);
++    load_case(FULLSCALE_CASE);
++    write_setup(1'b0);
++    analyse_run();
++
++    // Fabric reset with a clipped beat of the first burst waiting
++    out_mode       = 3;
++    out_hold_index = 3 * pass_row_beats[0];
++    begin_run(1'b0);
 +    wait_held_beat();
 +    read_clipped(held);
 +    if (held == 0) begin
@@ -451,11 +460,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
 +    if (value !== held) begin
 +      report_error($sformatf("CLIPPED %0d after a fabric reset, %0d before it", value, held));
 +    end
-+    @(negedge core_clk);
-+    out_release = 1'b1;
-+    while (out_held || out_release) begin
-+      @(negedge core_clk);
-+    end
++    release_held_beat();
 +    out_hold_index = out_index + 12;
 +
 +    // Core reset with a clipped beat waiting
@@ -476,7 +481,7 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
    // Main
    // ==========================================================================
  
-@@ -2430,6 +2734,8 @@
+@@ -2430,6 +2739,8 @@
        "reset_min":         test_reset_min();
        "shift":             test_shift();
        "stall":             test_stall();
@@ -485,12 +490,10 @@ diff -ru a/tb/rr_core_tb.sv b/tb/rr_core_tb.sv
        default:             report_error($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -2514,6 +2820,14 @@
+@@ -2514,6 +2825,12 @@
      out_hold_until      = 0;
      out_stall_started   = 1'b0;
      out_random          = 32'h8765_4321;
-+    out_wait            = 0;
-+    out_holds           = 0;
 +    out_hold_index      = -1;
 +    out_held            = 1'b0;
 +    out_release         = 1'b0;
