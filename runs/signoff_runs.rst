@@ -259,3 +259,72 @@ hold at FF on its read paths. The bench times are the sign-off command's
 own measure on a machine with one sign-off run at a time. DRC ran on 36 of
 the tile's 72 windows, as the command draws them, and the SRAMs were taken
 as their LEF pins.
+
+10 rr_core ECO, release 1.1 bench runs
+======================================
+
+The bench check of the ECO configuration ran the second bench run with the
+two release 1.1 tests at its end, and its note gave 49 s for both runs on a
+machine with coverage running beside it::
+
+    PASS  bench        6 of 6 items passed, 207 s
+            note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+    - Verilator: $finish at 124us; walltime 37.442 s; speed 3.306 us/s
+
+The 1.1 tests rendered ``fullscale`` two and a half times. ``clipped`` ran
+it once, holding 16 beats for 40 cycles each, and ``clipped_clear`` ran it
+once in full for the checks while idle and again up to its second burst for
+the resets. Together they took 9.8 us of the second run's 124 us.
+
+Wall times moved by up to 30% with the load of the machine during this
+change, even for two binaries run side by side, so both runs were also
+counted in executed instructions under callgrind. By that count the 1.1
+tests added 6.9% to the release 1.0 bench, or about 2.3 s at the speed of
+the 1.0 release run. The 1.0 tests cost within 0.2% of their 1.0 count in
+the 1.1 bench.
+
+``clipped`` now holds two beats, the first of the second burst and the
+last. While the first waits, CLIPPED is written and START is refused as
+before, and a read must give exactly the count of the beats ahead of it.
+After the run it makes the checks while idle that ``clipped_clear`` made
+after a run of its own, then starts a second run to show that START clears
+the count, and ends it with a core reset. ``clipped_clear`` renders only up
+to a clipped beat of the first burst, where the fabric and core resets are
+applied as before. The 1.0 tests and the workload run are unchanged.
+
+The table compares commit 1719731 with the trimmed bench.
+
+================================  ==================  ==================
+Figure                            Before              After
+================================  ==================  ==================
+Simulated time of the 1.1 tests   9.8 us              6.3 us
+core_clk cycles, second run       167,221             160,985
+Instructions, second run          80.6 G              77.9 G
+Instructions, both runs           107.3 G             104.6 G
+Lines covered                     99.5%               99.5%
+Branches covered                  98.8%               98.8%
+Port-visible faults caught        10 of 10            10 of 10
+================================  ==================  ==================
+
+The release 1.0 bench counts 100.4 G instructions (workload 26.7 G, second
+run 73.7 G), so the 1.1 tests now add 4.2% to it. At the 33.1 s of the 1.0
+release run that is about 34.5 s. The untrimmed bench was timed at 39.6 s
+on an idle machine that ran about 12% slower than the 1.0 release run, and
+there the trimmed bench scales to about 38.6 s. The 1.0 tests and the
+workload alone scale to 37.1 s on that machine, so no change to the 1.1
+tests can bring the bench to 35 s at that speed.
+
+The bench check of the trimmed bench gave 32.6 s and 37.4 s in two runs
+with coverage beside it, so it printed no note. The two binaries were also
+run alone three times each at a load of about 2, with these times.
+
+================================  ==================  ==================
+Run                               Before              After
+================================  ==================  ==================
+Workload, fastest and median      7.9 s, 8.3 s        8.1 s, 8.1 s
+Second run, fastest and median    23.5 s, 25.0 s      23.1 s, 23.2 s
+================================  ==================  ==================
+
+Single runs on this machine varied by up to 30%, which is more than the
+change, so the instruction counts above are the measure of the trim. The
+gate-level runs and mutants were not run again.
