@@ -214,7 +214,17 @@ DEF was the same over three runs of its stages.
   cover the count, its clear, its read and the write refusal; the count's
   one-cycle latency is seen by the host unit bench only.
 - The bench note of the sign-off run gave 44 s for all runs on a loaded
-  machine, over the 40 s aim.
+  machine, over the 40 s aim. The 1.1 tests were trimmed after that run
+  (section 10 of "Sign-off runs of the core"), and two bench checks then
+  gave 32.6 s and 37.4 s. The trimmed bench has not yet been through a
+  whole sign-off run.
+- The release run from a clean checkout of commit efef930 rebuilt all
+  three layouts byte for byte (final DEFs 510f29b51a35, 1f9efb1027e7 and
+  f4ca620e5bca) and gave SIGNOFF PASS for rr_tile with the release bars.
+  Its run of the ECO configuration had not ended when this work stopped.
+  That checkout also predates the fix to the IR sum check, which took the
+  ECO report's name for another level's, so its own checks would have to
+  be run again at a later commit.
 - OpenROAD 26Q2 was tried again on the flat checks and still leaves 1,104
   tile-pin drivers without parasitics at SS, so those checks keep the
   router's timer (``signoff/pending``, hierarchy_spef_openroad).

@@ -58,7 +58,7 @@ that run unless the source names another.
 | Equivalence with the patched RTL | proved | sign-off `equiv` and `rtl` pass; eqcheck proves the laid-out netlist | make eco-checks |
 | Line and branch coverage | 90% | 99.5%, 98.8% | sign-off `coverage` |
 | Mutants caught | 85% and 70% | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Bench time, all runs | 40 s | 44 s on a loaded machine, **not met** | sign-off `bench` note |
+| Bench time, all runs | 40 s | 44 s in that run on a loaded machine, **not met**; after the trim of the 1.1 tests, 32.6 s and 37.4 s in two bench checks (section 10 of the sign-off runs record) | sign-off `bench` note |
 | Scan shift through every chain | pass | 32 chains pass | make eco-checks |
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
@@ -71,8 +71,19 @@ the ECO to its final database with the equivalence of its netlist and the
 1.0 rebuild check; the ECO's sign-off, views, GDS, scan shift and top row
 check are covered by `make signoff`.
 
-Open for release 1.1: the bench takes over the 40 s aim when the machine is
-loaded, no mutant of the sign-off draw falls in the new logic (eleven
+The release run, `make signoff RELEASE=1` from a clean checkout of commit
+efef930, rebuilt the tile, the 1.0 top and the ECO byte for byte equal to
+the builds above (final DEFs 510f29b51a35, 1f9efb1027e7 and f4ca620e5bca)
+and gave **SIGNOFF PASS** for rr_tile under the release bars. Its sign-off
+of the ECO configuration had not ended when this work stopped, so release
+1.1 is not yet signed off under the release bars, and the figures above
+are those of the run named there, on the same ECO layout. The lock check
+is not applicable in a checkout outside the project's own folder; it passed
+in the run above.
+
+Open for release 1.1: the release run of the ECO configuration, the bench
+time under load (the trimmed bench is 4.2% over the 1.0 bench in executed
+instructions, which leaves little room under 40 s), no mutant of the sign-off draw falls in the new logic (eleven
 hand-made faults in `make eco-faults` stand in), and the count's one-cycle
 latency is seen only by the host unit bench. The four 1.0 mutant survivors
 and the flat checks' timer stay open as in release 1.0.
