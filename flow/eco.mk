@@ -26,9 +26,6 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_COPIED)
 	done
 	touch $@
 
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/.applied
-
 # ----------------------------------------------------------------------------
 # Cases of release 1.1
 # ----------------------------------------------------------------------------
@@ -39,8 +36,13 @@ $(ECO_CASES)/.generated: $(ECO_SRC)/.applied
 	python3 $(ECO_SRC)/model/gen_cases.py --lanes 8 --out $(ECO_CASES) > $(ECO_DIR)/gen_cases.log
 	touch $@
 
-.PHONY: eco-cases eco-model
+.PHONY: eco-sources eco-cases eco-model
 eco-cases: $(ECO_CASES)/.generated
+
+# The sources of release 1.1 as the sign-off reads them: the patched copies
+# and the cases written again by the patched generator (the 1.0 cases carry
+# no full-scale count, so the 1.1 bench stops on them).
+eco-sources: $(ECO_CASES)/.generated
 
 eco-model: $(ECO_CASES)/.generated
 	cd $(ECO_SRC) && python3 -m unittest discover -s model -p 'test_*.py'
