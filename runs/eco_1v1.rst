@@ -68,8 +68,9 @@ The figures below are those of the sign-off run of the ECO configuration
 (``signoff/rr_core_eco.toml``) on the ECO built from commit 279bff8 and
 run at commit a70ce2d, which ended in SIGNOFF PASS with every goal met.
 Release 1.0 cells are counted by the frozen check against the routed 1.0
-DEF. The verdict lines of that run and the summary of the own checks on the
-same build are in ``runs/excerpts/rr_core_eco_signoff.txt`` and
+DEF. The release run (section 9) rebuilt the same ECO database byte for
+byte and gave the same figures; its status lines and the summary of its
+own checks are in ``runs/excerpts/rr_core_eco_signoff.txt`` and
 ``runs/excerpts/rr_core_eco_own_checks.txt``, and the stage figures in
 ``runs/runs.csv``.
 
@@ -213,18 +214,55 @@ DEF was the same over three runs of its stages.
   ``signoff/pending``. The eleven hand-made faults of ``make eco-faults``
   cover the count, its clear, its read and the write refusal; the count's
   one-cycle latency is seen by the host unit bench only.
-- The bench note of the sign-off run gave 44 s for all runs on a loaded
-  machine, over the 40 s aim. The 1.1 tests were trimmed after that run
-  (section 10 of "Sign-off runs of the core"), and two bench checks then
-  gave 32.6 s and 37.4 s. The trimmed bench has not yet been through a
-  whole sign-off run.
-- The release run from a clean checkout of commit efef930 rebuilt all
-  three layouts byte for byte (final DEFs 510f29b51a35, 1f9efb1027e7 and
-  f4ca620e5bca) and gave SIGNOFF PASS for rr_tile with the release bars.
-  Its run of the ECO configuration had not ended when this work stopped.
-  That checkout also predates the fix to the IR sum check, which took the
-  ECO report's name for another level's, so its own checks would have to
-  be run again at a later commit.
+- The bench note of the sign-off run above gave 44 s for all runs on a
+  loaded machine, over the 40 s aim. The 1.1 tests were trimmed after that
+  run (section 10 of "Sign-off runs of the core"); in the release run the
+  bench took 32.3 s and met the aim (section 9).
 - OpenROAD 26Q2 was tried again on the flat checks and still leaves 1,104
   tile-pin drivers without parasitics at SS, so those checks keep the
   router's timer (``signoff/pending``, hierarchy_spef_openroad).
+
+9 Release run
+=============
+
+``make signoff RELEASE=1`` ran from a clean checkout of commit 3eed8f6
+with an empty build folder, from 20:07 to 21:55 UTC on 2026-12-24 (108
+minutes, the sign-off runs at eight jobs). It rebuilt every result from
+the committed files:
+
+========================  ================  ===================================
+Layout                    Final DEF         Against the earlier builds
+========================  ================  ===================================
+rr_tile                   510f29b51a35      byte for byte
+rr_core, release 1.0      1f9efb1027e7      byte for byte (own check
+                                            release_1v0 passed)
+rr_core, release 1.1 ECO  f4ca620e5bca      byte for byte
+========================  ================  ===================================
+
+=====================================  =====================================
+Step                                   Result
+=====================================  =====================================
+Sign-off of rr_tile, release bars      SIGNOFF PASS, 27 checks; bench 29.6 s
+Sign-off of the ECO configuration,     SIGNOFF PASS, 30 checks; frozen 7 of
+release bars                           7, goals 7 of 7, record 16 of 16;
+                                       bench 32.3 s
+Own checks on the ECO database         15 of 15 pass
+=====================================  =====================================
+
+The ECO's figures equal those of sections 3 and 4: setup +7.0 ps at SS,
+hold +8.7 ps at FF, shift setup +25.3 ps, power 237.7 mW, IR drop 1.94%,
+cells_added 191, nets_rerouted 287, flat timing +8.7 / +10.0 ps and
+clock insertion and skew 607.2 / 74.9 ps. The lock check is not
+applicable in a checkout outside the project's folder; it was run at the
+same commit in the project's folder, where it passed for both
+configurations. The status lines are in ``runs/excerpts``
+(``rr_tile_signoff_1v1.txt``, ``rr_core_eco_signoff.txt`` and
+``rr_core_eco_own_checks.txt``), and the integration tables of release
+1.1 (``doc/generated/1v1``) were made from this run's reports.
+
+An earlier release run, from commit efef930, failed the bench, coverage,
+gate simulation and mutants checks of the ECO configuration, and was
+stopped before it ended: its sources step copied the 1.0 test cases, which
+carry no full-scale count, and did not write the 1.1 cases. CI stopped on
+the same fault. ``make eco-sources`` now writes the cases with the patched
+generator.

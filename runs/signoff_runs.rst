@@ -328,3 +328,8 @@ Second run, fastest and median    23.5 s, 25.0 s      23.1 s, 23.2 s
 Single runs on this machine varied by up to 30%, which is more than the
 change, so the instruction counts above are the measure of the trim. The
 gate-level runs and mutants were not run again.
+
+In the release 1.1 run from commit 3eed8f6 (section 9 of "Release 1.1 ECO
+of rr_core"), the whole sign-off of the ECO configuration ran the trimmed
+bench, with its gate-level runs and mutants, and the bench took 32.3 s for
+both runs (figure rtl_simulation_s), with no note.

@@ -34,11 +34,20 @@ the review of the change is section 3 of the design review table.
 
 <img src="doc/images/rr_core_eco_routed.png" alt="the ECO's cells and strobe route on the routed top" width="360">
 
-The sign-off run of the ECO configuration (`signoff/rr_core_eco.toml`, on
-the ECO built from commit 279bff8) ended in **SIGNOFF PASS** with its
-frozen table and every goal met, and the tile's run in **SIGNOFF PASS**.
-The table gives the targets of the ECO build against its figures, from
-that run unless the source names another.
+Release 1.1 is **signed off**. The release run, `make signoff RELEASE=1`
+from a clean checkout of commit 3eed8f6, rebuilt the tile, the 1.0 top and
+the ECO, each byte for byte equal to the earlier builds (final DEFs
+510f29b51a35, 1f9efb1027e7 and f4ca620e5bca), and ran the sign-off command
+with its release bars: **SIGNOFF PASS** for rr_tile and **SIGNOFF PASS** for
+the ECO configuration of rr_core (`signoff/rr_core_eco.toml`), with its
+frozen table and every goal met. The own checks on the ECO database then
+passed, 15 of 15. The lock check is not applicable in a checkout outside
+the project's folder; run in the project's folder at the same commit, it
+passed for both configurations. The run took 108 minutes; its status lines
+are in [runs/excerpts](runs/excerpts) (`rr_tile_signoff_1v1.txt`,
+`rr_core_eco_signoff.txt`, `rr_core_eco_own_checks.txt`). The table gives
+the targets of the ECO build against its figures, all from that run unless
+the source names another.
 
 | Target | Limit | rr_core, release 1.1 ECO | Source |
 |---|---|---|---|
@@ -48,7 +57,7 @@ that run unless the source names another.
 | Nets rerouted | at most 301 | 287 (191 new, 83 with new pins, 13 moved) | sign-off `goals`, make eco-record |
 | Setup slack at SS, func | >= 0 | +7.0 ps (1.0: +9.3 ps) | sign-off `slack` |
 | Hold slack at FF | >= 0 | +8.7 ps (1.0: +8.7 ps) | sign-off `slack` |
-| Setup slack at SS, shift | >= 0 | +25.3 ps | sign-off `slack` |
+| Setup slack at SS, shift | >= 0 | +25.3 ps (1.0: +139.9 ps) | sign-off `slack` |
 | Flat setup and hold across the hierarchy, SS and FF | >= 0 | +8.7 ps setup, +10.0 ps hold | make eco-checks |
 | Clock insertion and skew | 650 ps, 120 ps | 607.2 ps, 74.9 ps | make eco-checks |
 | Static IR drop | 2.5% top, 3% in all | 1.94% VDD, 1.87% VSS | sign-off `ir` |
@@ -58,7 +67,7 @@ that run unless the source names another.
 | Equivalence with the patched RTL | proved | sign-off `equiv` and `rtl` pass; eqcheck proves the laid-out netlist | make eco-checks |
 | Line and branch coverage | 90% | 99.5%, 98.8% | sign-off `coverage` |
 | Mutants caught | 85% and 70% | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Bench time, all runs | 40 s | 44 s in that run on a loaded machine, **not met**; after the trim of the 1.1 tests, 32.6 s and 37.4 s in two bench checks (section 10 of the sign-off runs record) | sign-off `bench` note |
+| Bench time, all runs | 40 s | 32.3 s | sign-off `bench`, figure rtl_simulation_s |
 | Scan shift through every chain | pass | 32 chains pass | make eco-checks |
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
@@ -68,25 +77,19 @@ built and signed off with `make signoff-1.0`, which runs the 1.0 top's own
 configuration (`signoff/rr_core.toml`). `make handoff` builds the 1.1
 views from the ECO database, and `make handoff-1.0` those of 1.0. CI runs
 the ECO to its final database with the equivalence of its netlist and the
-1.0 rebuild check; the ECO's sign-off, views, GDS, scan shift and top row
-check are covered by `make signoff`.
+1.0 rebuild check, and the sign-off checks of the 1.1 sources (bench,
+coverage, mutants); the ECO's layout sign-off, views, GDS, scan shift and
+top row check are covered by `make signoff`, not by CI. A local CI run of
+`.ci/run` from a clean checkout of commit 3eed8f6, with an empty HOME and
+an empty build folder, passed in 40 minutes, with the release run's
+sign-off beside it on the same machine; CI's own time for 1.1 is not yet
+on record.
 
-The release run, `make signoff RELEASE=1` from a clean checkout of commit
-efef930, rebuilt the tile, the 1.0 top and the ECO byte for byte equal to
-the builds above (final DEFs 510f29b51a35, 1f9efb1027e7 and f4ca620e5bca)
-and gave **SIGNOFF PASS** for rr_tile under the release bars. Its sign-off
-of the ECO configuration had not ended when this work stopped, so release
-1.1 is not yet signed off under the release bars, and the figures above
-are those of the run named there, on the same ECO layout. The lock check
-is not applicable in a checkout outside the project's own folder; it passed
-in the run above.
-
-Open for release 1.1: the release run of the ECO configuration, the bench
-time under load (the trimmed bench is 4.2% over the 1.0 bench in executed
-instructions, which leaves little room under 40 s), no mutant of the sign-off draw falls in the new logic (eleven
-hand-made faults in `make eco-faults` stand in), and the count's one-cycle
-latency is seen only by the host unit bench. The four 1.0 mutant survivors
-and the flat checks' timer stay open as in release 1.0.
+Open for release 1.1: no mutant of the sign-off draw falls in the new
+logic (eleven hand-made faults in `make eco-faults` stand in), and the
+count's one-cycle latency is seen only by the host unit bench. The four
+1.0 mutant survivors and the flat checks' timer stay open as in release
+1.0.
 
 ## Release 1.0
 
