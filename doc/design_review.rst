@@ -182,6 +182,16 @@ its severity, the fix and the test or run that covers it.
      - The count is 15 bits. A run has at most 2,048 x 12 = 24,576 intensities, which the specification states, so it never wraps.
      - bench test ``clipped`` (count against the model)
 
+Two findings of the review of release 1.0 were fixed along with the
+change. The plan's budget table gave the top 320 ps to the tile clock
+pins, where the release tree reaches them at 325.6 to 366.0 ps at SS; the
+split is now restated from the measured figures, with the margin left
+under 650 ps and the ECO's figures beside them (plan, section 11). The
+power table of the integration notes held the SRAMs' Liberty power inside
+its macro row, together with the tiles and the specification's estimates;
+it now gives the SRAMs' Liberty power as a row of its own, for release 1.0
+and release 1.1 (integration notes, sections 4.4 and 12.5).
+
 4 Tests of release 1.1
 ======================
 

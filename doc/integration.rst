@@ -123,11 +123,11 @@ testbench, which renders passes back to back at full rate with core_clk at
 0.74 ns and hclk at 2 ns. Each tile is counted with the power of its own
 run. To the power that the SRAMs' Liberty models give, the sign-off
 configuration adds the estimates of the Daroca-RR specification, section 11,
-given in the last rows. The macro figure of release 1.0 therefore holds the
-tiles, the SRAMs' Liberty power and these estimates, and the total and the
-IR drop of section 4.3 rest on them. Each SRAM thus counts with both its
-Liberty power and its estimate, so the SRAMs' share of the total is
-conservative.
+given as rows of their own. The table gives the tiles, the top's own cells,
+the SRAMs' Liberty power and the estimates as separate rows, which add up
+to the total, and the IR drop of section 4.3 rests on that total. Each
+SRAM thus counts with both its Liberty power and its estimate, so the
+SRAMs' share of the total is conservative.
 
 .. include:: generated/power.rst
 

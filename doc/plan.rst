@@ -492,7 +492,9 @@ are checked on the top.
 The split is given below at SS. Release 1.1 changes the top by an ECO on
 the routed 1.0 database, which hangs 17 new flops on existing leaves of the
 core_clk tree and leaves the tile as it is. Its figures come from the same
-clock check, run on the ECO's routed top built from commit 279bff8. The sum
+clock check, run on the ECO's routed top built from commit 279bff8, and
+again in the release 1.1 run from commit 3eed8f6, which rebuilt that top
+byte for byte and gave the same figures. The sum
 of a tile pin and the tile latency is the layout flow's own figure for the
 latest clock sink of each layout. The clock check measures flops only, so
 the ECO's tile pin arrivals are not given.

@@ -333,3 +333,22 @@ In the release 1.1 run from commit 3eed8f6 (section 9 of "Release 1.1 ECO
 of rr_core"), the whole sign-off of the ECO configuration ran the trimmed
 bench, with its gate-level runs and mutants, and the bench took 32.3 s for
 both runs (figure rtl_simulation_s), with no note.
+
+11 rr_core, release 1.0 configuration run again
+===============================================
+
+In the checkout of the release 1.1 run (commit 3eed8f6, section 9 of
+"Release 1.1 ECO of rr_core"), whose 1.0 top was rebuilt byte for byte
+(final DEF 1f9efb1027e7), the release 1.0 configuration of rr_core was run
+again with the release bars at eight jobs, from 21:55 to 23:04 UTC on
+2026-12-24. It ended in SIGNOFF PASS, 29 checks, with the figures of the
+1.0 release run: setup +9.3 ps at SS in func and +139.9 ps in shift, hold
++8.7 ps at FF, power 237.6 mW and IR drop 1.94%; the bench took 34.8 s.
+``make core-own-checks`` then passed, 11 of 11. The lock check is not
+applicable outside the project's folder, where it was run at the same
+commit and passed. The status lines are in
+``runs/excerpts/rr_core_signoff_1v0_rerun.txt`` and
+``runs/excerpts/rr_core_own_checks_1v0_rerun.txt``. The integration tables
+of release 1.0 (``doc/generated``) were made again from this run's
+reports, so that the power table gives the SRAMs' Liberty power as a row
+of its own; every other table kept its figures.

@@ -103,7 +103,11 @@ the top at 61.6% in a 417.80 x 416.88 um die. The RTL is frozen at commit
 c3c3a08 (plan, section 14). The run is recorded in section 9 of
 "Sign-off runs of the core" ([runs/signoff_runs.rst](runs/signoff_runs.rst)),
 with excerpts of both reports and of the own checks
-in [runs/excerpts](runs/excerpts).
+in [runs/excerpts](runs/excerpts). In the checkout of the release 1.1 run
+(commit 3eed8f6), whose 1.0 top is the release's byte for byte, the 1.0
+configuration was run again with the release bars and ended in **SIGNOFF
+PASS** with the same figures (+9.3 ps setup, +8.7 ps hold, 237.6 mW), and
+the own checks passed, 11 of 11 (section 11 of the sign-off runs record).
 
 These items stay open in [signoff/pending](signoff/pending), none of which
 is a check of the sign-off command:
