@@ -169,14 +169,17 @@ simulator, and the four-state reset check, and ends with a tally line.
 `make synth`, `make tile-final` and `make core-final` build the netlists,
 the routed databases, the GDS and the views under `build/`; `make ci-flow`
 is the flow that CI runs, and `make signoff` runs the sign-off command on
-both levels and then `make core-own-checks`, the project's own checks
-across the hierarchy (flat timing, clock, register file, utilization,
-channels, SLVT share, IR sum, and the scan port check behind the scan
-ports' func-mode exceptions). `make tile-scan core-scan` simulate a shift
+the tile and on the ECO configuration of the top and then `make
+eco-checks`, the project's own checks on the ECO database: those across
+the hierarchy (flat timing, clock, register file, utilization, channels,
+SLVT share, IR sum, and the scan port check behind the scan ports'
+func-mode exceptions) and the ECO's own. `make signoff-1.0` does the same
+for release 1.0 with `make core-own-checks`. `make tile-scan core-scan` simulate a shift
 through every scan chain of both levels. `make signoff RELEASE=1` applies
-the release bars to both sign-off runs, and `make integration-tables` makes
-the tables of the integration notes again from the current build and
-sign-off reports.
+the release bars to both sign-off runs, and `make integration-tables` and
+`make integration-tables-1v1` make the tables of the integration notes
+again, for releases 1.0 and 1.1, from the current build and sign-off
+reports.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, with OpenROAD, KLayout, Verilator, Python 3 and the ASAP7
