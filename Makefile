@@ -76,6 +76,9 @@ include flow/tables.mk
 -include flow/spare_checks.mk
 -include flow/spare_docs.mk
 -include tools/spares.mk
+-include flow/stall.mk
+-include tools/stall.mk
+-include flow/stall_checks.mk
 
 equivalence-tile: $(TILE_EQUIVALENCE)
 equivalence-core: $(CORE_EQUIVALENCE)
@@ -170,15 +173,29 @@ ci-early:
 	signoff run signoff/rr_tile.toml --early build/rr_tile/layout/6_place.def --out $(CI_OUT)/rr_tile_early
 	signoff run signoff/rr_core.toml --early build/rr_core/layout/6_place.def --out $(CI_OUT)/rr_core_early
 
-# Whole sign-off of the current release, 1.2: the spare databases of the
-# tile and the top, then the own checks on both. The 1.0 tile and top and
-# the 1.1 ECO are their start databases. Each level is made in a make of its
-# own, which finds the views of the one before. RELEASE=1 applies the
-# release bars to both runs.
+# Whole sign-off of the current release, 1.3: the 1.2 tile, then the
+# metal-only ECO of the top on the routed 1.2 top, then the own checks on
+# the 1.3 database. The 1.0 tile and top, the 1.1 ECO and the 1.2 top are
+# rebuilt as its start databases. Each level is made in a make of its own,
+# which finds the views of the one before. RELEASE=1 applies the release
+# bars to both runs.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS  = -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release)
 
 signoff:
+	$(MAKE) tile-final
+	$(MAKE) core-final tile-scan core-scan reset-check
+	$(MAKE) eco eco-sources eco-reset-check
+	$(MAKE) spares
+	$(MAKE) stall stall-sources stall-synth
+	signoff run signoff/rr_tile_spares.toml $(SIGNOFF_FLAGS) --out build/signoff/rr_tile-spares
+	signoff run signoff/rr_core_stall.toml $(SIGNOFF_FLAGS) --out build/signoff/rr_core-stall
+	$(MAKE) stall-own-checks
+
+# Release 1.2 as it was signed off: the spare databases of the tile and the
+# top, then the own checks on both.
+.PHONY: signoff-1.2
+signoff-1.2:
 	$(MAKE) tile-final
 	$(MAKE) core-final tile-scan core-scan reset-check
 	$(MAKE) eco eco-sources eco-reset-check

@@ -356,3 +356,146 @@ the case, its severity, the fix and the test or run that covers it.
      - With every 1.0 net held, the 1.1 router still moved 13 of them. Clusters beside out_ready (+5.2 ps) and the bottom-row column feeds would put the top's least slack at risk.
      - The 1.0 and 1.1 wiring is held as special nets while the tie nets are routed. Clusters keep out of the tile channels and the port register rows, and each net that the router still moved is named in the record with its slack.
      - the run record of release 1.2 (45 tile and 77 top nets moved, as listed by ``make spare-record``), sign-off ``frozen``
+
+6 Review of the release 1.3 change
+==================================
+
+The back-pressure flag of release 1.3 (OUT_STALL, the interface
+specification, section 2.2) was reviewed against the requirements, the
+routed release 1.2 top and its spare cells before it was built as a
+metal-only change. The five findings below are built into the change. The
+table gives the case, its severity, the fix and the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - A spare flop taken from a leaf behind the output unit's per-lane result clock gates, or behind the register block's response gate, is clocked only while results are written or an access is carried out. It misses the stalls in between, and the equivalence of the registers' clocks fails.
+     - Every used flop is clocked from a leaf of core_clk with no gate in front of it.
+     - ``test=out_stall`` (stalls in the last burst with hclk stopped), the run record of release 1.3, section Clock and scan, sign-off ``equiv``
+   * - M2
+     - high
+     - The route from the stall register beside the port registers to the register block is about 530 um long and needs about 910 ps at SS, against the 740.7 ps period.
+     - A relay register about half way along the route. The flag is set two edges after the stall, and the specification states that latency.
+     - the run record of release 1.3, section Route, sign-off ``slack``
+   * - M3
+     - medium
+     - The flag adds one gate in front of a read data register input. One such input had +16.7 ps at SS in release 1.1, and bit 9 had +27.9 ps. The hclk to core_clk crossing into the read data registers had +25.3 ps under its 700 ps bound in shift.
+     - The flag is placed in bit 21 in place of bit 9. Its input had +125.5 ps in func at SS and +194.5 ps on the crossing.
+     - the run record of release 1.3, section Read path
+   * - M4
+     - medium
+     - The scan_en tree once failed 81 SE pins at 335 ps against the 320 ps slew limit, and a used flop 40 um from its leaf adds about 40% to that leaf's load.
+     - The SE pin of each used flop is taken from the scan_en leaf with the most slew margin.
+     - the run record of release 1.3, section Clock and scan, the electrical checks of sign-off
+   * - M5
+     - high
+     - Stated at the port edge, the rule for a set and a clear together would have the bench expect the wrong value for a stall two edges before a clear. A correct design would fail it, and a design in which the clear wins would pass.
+     - The rule is stated at the register edge. A stall at port edge ``m - 2`` sets the flag at edge ``m``, the edge of the clear, and is kept.
+     - ``test=out_stall`` (one-cycle stall moved around a clear), fault ``stall_clear_wins``
+
+7 Tests of release 1.3
+======================
+
+Release 1.3 adds OUT_STALL (interface specification, section 2.2). Its model
+and bench changes are patches to copies of the 1.1 sources, applied
+together with the release's RTL patch. ``make stall-bench`` runs both runs of the
+release's design file on the copies in Verilator and in the simulator, and
+``make stall-model`` runs the patched model's tests.
+
+7.1 Checks in every test
+------------------------
+
+The bench keeps its own image of the flag. Every stall seen at the port sets
+it, and a core reset and a clear with no stall in flight clear it. A clear
+with a stall in flight leaves the image unknown until the next stall. Every
+STATUS read that a 1.1 test judges must match the image in bit 21, which is
+left unjudged only where a stall was in flight with the read and the image
+was clear. Every run that ends therefore shows DONE with OUT_STALL set
+exactly when a stall came after the last clear. In ``test=clipped`` every
+beat is offered with out_ready low first, so its reads expect the flag set.
+
+7.2 New test
+------------
+
+``test=out_stall`` runs at the end of the second bench run, on the memory
+contents that ``test=clipped_clear`` leaves. It renders the ``fullscale``
+case with one sample index 14 of its first pass written as 15, which sets
+SAMPLE_ERR and keeps the output. The bench drives out_ready from a plan in
+core_clk edges. It computes the edge ``m`` of each clear from the phases of
+both clocks and pushes the write only where no core_clk edge lies within
+100 ps of the request edge.
+
+The checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Checks
+   * - clear around a stall
+     - For each port edge from ``m - 4`` to ``m`` in turn, a beat is held, released three edges before the planned stall, and given a one-cycle stall at that edge, with out_ready 1 at every other edge. The port must show exactly that stall from two edges before it to two edges after ``m``, and the clear must be taken at the planned hclk edge. STATUS bit 21 must then read 0 for stalls at ``m - 4`` and ``m - 3`` and 1 for ``m - 2``, ``m - 1`` and ``m``.
+   * - stalls with nothing in flight
+     - After the last clear, four stalls in the last burst with hclk stopped, so that no access and no result write is in flight, must set the flag. DONE must then read with OUT_STALL and SAMPLE_ERR.
+   * - clears and resets
+     - A write of 1 to bit 8 alone clears SAMPLE_ERR and leaves OUT_STALL. A fabric reset and the next START leave OUT_STALL as well. In the first burst of that run a write with bits 8 and 21 clears both. A core reset while a beat is held, with the flag being set at its first edges, must leave STATUS at 0.
+   * - model
+     - The flag's next value at one edge (reset wins, then the set, then the clear), the window of a clear (``m - 4`` and ``m - 3`` removed, ``m - 2`` to ``m`` kept), and the register through two runs of ``fullscale``, the W1C writes and a core reset that keeps the memories.
+
+7.3 Faults
+----------
+
+Each fault below is a patch marked as a deliberate test bug, applied to a
+copy of the patched RTL, and ``make stall-bench`` was run on that copy. The
+Verilator runs that failed and the first message of each are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Failing run and first message
+   * - ``stall_set_without_backpressure``, sets on a beat that is taken
+     - both runs, first ``case workload after the run: STATUS 00200002, expected 00000002``
+   * - ``stall_no_set``, no set under back-pressure
+     - second run, first in ``test=stall``: ``case blocks after the run: STATUS 00000002, expected 00200002``
+   * - ``stall_clear_ignored``, a write of 1 to bit 21 has no effect
+     - second run: ``OUT_STALL reads 1 after a clear at edge m with a stall at m - 3, expected 0``
+   * - ``stall_clear_wrong_bit``, cleared by bit 8 instead of bit 21
+     - second run: ``OUT_STALL reads 1 after a clear at edge m with a stall at m - 3, expected 0``, then ``SAMPLE_ERR cleared: STATUS 00000002, expected 00200002``
+   * - ``stall_start_or_fabric_clear``, START clears the flag
+     - second run: ``after START: STATUS 00000101, expected 00200001 in the bits of fffffeff``
+   * - ``stall_clear_wins``, a clear wins over a set at the same edge
+     - second run: ``OUT_STALL reads 0 after a clear at edge m with a stall at m - 2, expected 1``
+   * - ``stall_no_core_reset``, the flag is reset by fabric reset alone
+     - second run, first in ``test=clipped_clear``: ``read 0008 returned 00200000, expected 00000000``
+
+7.4 Limits
+----------
+
+A read crosses the handshake in about 16 core_clk cycles, and the core's
+ports do not show at which edge it was captured. The bench therefore checks
+the clear's edge exactly but not the capture edge of a read, and a read that
+captured the flag one edge late would pass. The edge of each clear is
+computed from the phases of both clocks, which holds in a gate-level run
+while the request's clock-to-output delay stays under the 100 ps margin.
+
+No fault lets a set win over core reset. The core reset with a held beat in
+``test=out_stall`` would see it, and ``stall_no_core_reset`` fails that same
+check. Of START and fabric reset, only START was made a fault. A fabric
+reset that clears the flag fails the read after the fabric reset in
+``test=out_stall``, which ``stall_no_core_reset`` also fails, since its flag
+is reset by the synchronized fabric reset.
+
+M1 and M4 concern the clock and scan enable of the spare flops in the
+layout, which RTL simulation cannot see. The stalls with hclk stopped show
+only that the change needs no access and no result write to record a stall.

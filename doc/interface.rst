@@ -74,6 +74,16 @@ core_clk. An ERROR takes two cycles, the first with ``hreadyout`` low and
 cycle of an OKAY read and 0 otherwise. ``hreadyout`` is 1 while the slave is
 idle.
 
+An access is carried out in core_clk over the four-phase handshake. The
+slave raises its request at the hclk edge after the one that takes the
+transfer (edge T1), once the acknowledge of an earlier access has fallen.
+The request is synchronized in two core_clk stages, the register block
+enters its access state at the third core_clk edge after T1, and a register
+write is carried out at the fourth (edge ``m``). A register read captures its
+data at the same edge ``m``. The request is asynchronous to core_clk, so a
+core_clk edge within a few tens of picoseconds of T1 may or may not count as
+the first.
+
 2.2 Register map
 ----------------
 
@@ -85,7 +95,8 @@ Offset   Name        Access  Reset               Fields
 0x0000   ID          RO      0x5252_00LL         ``LL`` is ``L`` in bits 7:0
 0x0004   CTRL        WO      0                   bit 0 START (write 1); reads 0
 0x0008   STATUS      RO/W1C  0                   bit 0 BUSY (RO), bit 1 DONE (RO),
-                                                 bit 8 SAMPLE_ERR (W1C)
+                                                 bit 8 SAMPLE_ERR (W1C),
+                                                 bit 21 OUT_STALL (W1C, release 1.3)
 0x000C   CLIPPED     RO      0                   bits 14:0, full-scale intensities of
                                                  the current or last run (release 1.1;
                                                  reserved in release 1.0)
@@ -131,6 +142,27 @@ never wraps and has no saturation. The START that begins a run clears the
 count, at the edge that clears DONE, and so does core reset; fabric reset
 leaves it unchanged. Reads are allowed at any time. A write to CLIPPED has
 no effect and is answered with ERROR, as a write to ID is (section 2.1).
+
+OUT_STALL exists from release 1.3 and reads 0 in earlier releases. It shows
+whether the output port was held off during a run. A stall is a core_clk
+edge at which ``out_valid`` is 1 and ``out_ready`` is 0. A stall at port edge
+``n`` sets OUT_STALL at edge ``n + 2``, because it is registered beside the
+port and again half way across the core. A read whose data is captured at
+edge ``m`` therefore gives the stalls up to port edge ``m - 3``. The last
+stall of a run comes at least one edge before its last beat is accepted, and
+DONE is set at the edge after that acceptance, so OUT_STALL is set no later
+than DONE. Whenever DONE reads 1, OUT_STALL holds every stall of the run
+that no clear has removed.
+
+OUT_STALL is cleared by writing 1 to bit 21 of STATUS, which is allowed at
+any time. The clear takes effect at the edge ``m`` that carries the write
+out (section 2.1), as the clear of SAMPLE_ERR does. It removes the stalls of
+port edges up to ``m - 3``. A stall at port edge ``m - 2`` or later is kept,
+since the one at ``m - 2`` sets the bit at edge ``m`` and a set wins over a
+clear at the same edge. A write with bits 8 and 21 both at 1 clears both
+flags, and a write of 1 to bit 8 alone leaves OUT_STALL. Core reset clears
+OUT_STALL and wins over a set at the same edge. START and fabric reset leave
+it unchanged.
 
 2.3 Memory map
 --------------
@@ -266,6 +298,15 @@ CLIPPED write                            ERROR, no effect (release 1.1)
 START and a full-scale strobe together   cannot meet: START is taken only while
                                          BUSY is 0, after the run's last beat
                                          has been counted (release 1.1)
+OUT_STALL set and clear at one edge      the bit stays set (release 1.3)
+OUT_STALL clear at edge ``m`` and a      the stall is kept for ``n >= m - 2`` and
+stall at port edge ``n``                 removed for ``n <= m - 3`` (release 1.3)
+OUT_STALL set and core reset at one      the bit is cleared (release 1.3)
+edge
+STATUS write with bits 8 and 21 at 1     SAMPLE_ERR and OUT_STALL both cleared
+                                         (release 1.3)
+STATUS read during a stall               the stalls up to three edges before
+                                         the read's capture edge (release 1.3)
 =======================================  ==========================================
 
 6 Resets
@@ -277,7 +318,7 @@ START and a full-scale strobe together   cannot meet: START is taken only while
 Asserting core_rst_n resets the render logic, the register block (settings
 to their reset values, flags cleared), the band writer (both buffers empty),
 the output unit (both slots empty) and the tiles. From release 1.1 it also
-clears CLIPPED. The memories keep their
+clears CLIPPED, and from release 1.3 OUT_STALL. The memories keep their
 contents. The hclk side keeps running. From the third core_clk edge after
 core_rst_n falls until at least the third edge after it rises,
 ``mask_ready`` and ``out_valid`` are 0, since both come straight from
@@ -295,7 +336,7 @@ hresetn low at an hclk edge sets the hclk side idle at that edge, with
 ``hreadyout`` 1 and ``hresp`` 0. A transfer in its data phase is abandoned. A
 memory or register write that had already been passed to core_clk can take
 effect. Rendering, the streams and the settings are not affected, nor, from
-release 1.1, CLIPPED. An access
+release 1.1, CLIPPED, nor, from release 1.3, OUT_STALL. An access
 in the first hclk cycle after hresetn rises is taken and carried out.
 
 6.3 Accesses in flight

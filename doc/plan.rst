@@ -228,6 +228,14 @@ pass has reached the output unit.
 The output unit has two result slots. A pass reserves a slot at its start
 and releases it after the last beat of its burst has been accepted.
 
+From release 1.3 the core also records back-pressure on the output. A stall
+is a core_clk edge at which a beat is offered and ``out_ready`` is 0. It is
+registered beside the port registers and again about half way to the
+register block, where it sets the sticky flag OUT_STALL in bit 21 of
+STATUS. Writing 1 to that bit clears the flag. Its latency, clear rule and
+reset behaviour are given in the Daroca-RR interface specification, section
+2.2.
+
 7 Tile
 ======
 
