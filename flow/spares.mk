@@ -279,10 +279,10 @@ spare-own-checks:
 # databases, read back and timed as before. Its folder is emptied first,
 # because its rules read their inputs without prerequisites and would keep
 # the views of an earlier release.
-.PHONY: handoff
-handoff: spares
-	rm -rf build/handoff
-	$(MAKE) --no-print-directory handoff-views CHECK_ONLY=1 TILE_LAYOUT=$(SPARE_TILE_LAYOUT) \
+.PHONY: handoff-1.2
+handoff-1.2: spares
+	rm -rf build/handoff-1.2
+	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff-1.2 CHECK_ONLY=1 TILE_LAYOUT=$(SPARE_TILE_LAYOUT) \
 	  CORE_LAYOUT=$(SPARE_CORE_LAYOUT) CORE_VIEWS_DIR=$(SPARE_CORE_VIEWS) CORE_CHECKS=$(SPARE_LEVEL_CHECKS)
 
 # ----------------------------------------------------------------------------
