@@ -106,6 +106,16 @@ clock_list=($clocks)
   fi
   if [[ -n ${EQCHECK_NETLIST:-} ]]; then
     echo "constants: {scan_en: 0}"
+    # A netlist whose spare flops carry registers under other names is
+    # compared from reset, given as NAME=VALUE pairs in EQCHECK_RESET.
+    if [[ -n ${EQCHECK_RESET:-} ]]; then
+      reset_items=()
+      for pair in $EQCHECK_RESET; do
+        reset_items+=("${pair%%=*}: ${pair#*=}")
+      done
+      echo "reset: {$(IFS=,; echo "${reset_items[*]}" | sed 's/,/, /g')}"
+      echo "reset_cycles: ${EQCHECK_RESET_CYCLES:-4}"
+    fi
   else
     echo "hints: ['in/stages']"
   fi

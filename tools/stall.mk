@@ -38,10 +38,10 @@ stall-synth: $(STALL_NETLIST) $(STALL_DIR)/synth/eqcheck/pass
 # ----------------------------------------------------------------------------
 # The patch is synthesized alone onto the spares' masters. The plain flop
 # stands for the spare scan flop, whose scan pins the layout stage wires.
-# The flag's logic maps onto the two-input gates alone, which every cluster
-# holds several of. The read term takes the cluster's AO21 (the NAND2 only
+# The flag's logic maps onto the two-input gates and the AOI22 and OAI22 of
+# a cluster, leaving its AO21 to the read term (the NAND2 there only
 # completes the library that synthesis asks for).
-STALL_PATCH_CELLS_rr_out_stall_eco      = INVx1,BUFx2,NAND2x1,NOR2x1,DFFHQNx1
+STALL_PATCH_CELLS_rr_out_stall_eco      = INVx1,BUFx2,NAND2x1,NOR2x1,AOI22x1,OAI22x1,DFFHQNx1
 STALL_PATCH_CELLS_rr_out_stall_read_eco = INVx1,BUFx2,NAND2x1,AO21x1
 
 define stall_patch_rule
@@ -58,7 +58,10 @@ $(foreach module,$(STALL_PATCH_MODULES),$(eval $(call stall_patch_rule,$(module)
 # Equivalence of the 1.3 laid-out netlist with the 1.3 RTL
 # ----------------------------------------------------------------------------
 # The reference leaves out scan_out, which the RTL ties low and the chains
-# drive, and the check holds scan_en at 0.
+# drive, and the check holds scan_en at 0. The spare flops carry the new
+# registers under their own names, inverted, and no relation between the
+# registers was found from power-up, so both designs start from both resets.
+STALL_EQUIVALENCE_RESET = EQCHECK_RESET="core_rst_n=0 hresetn=0"
 STALL_EQUIVALENCE_DIR = $(STALL_DIR)/layout_eqcheck
 STALL_REFERENCE_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                         $(SYNTH_MACRO_LIBS) $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib
@@ -71,7 +74,7 @@ $(STALL_EQUIVALENCE_DIR)/reference.v: $(STALL_SRC)/.applied $(SPARE_TILE_ABSTRAC
 
 $(STALL_EQUIVALENCE_DIR)/eqcheck/pass: $(STALL_LAYOUT)/final.v $(STALL_EQUIVALENCE_DIR)/reference.v \
                                        $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib tools/eqcheck.sh
-	EQCHECK="$(EQCHECK)" EQCHECK_NETLIST=$(STALL_LAYOUT)/final.v EQCHECK_REFERENCE=$(STALL_EQUIVALENCE_DIR)/reference.v \
+	EQCHECK="$(EQCHECK)" $(STALL_EQUIVALENCE_RESET) EQCHECK_NETLIST=$(STALL_LAYOUT)/final.v EQCHECK_REFERENCE=$(STALL_EQUIVALENCE_DIR)/reference.v \
 	  tools/eqcheck.sh $(STALL_EQUIVALENCE_DIR) rr_core "core_clk hclk" "L R SL" $(EQCHECK_WALL_S) $(THREADS) \
 	  $(SYNTH_MACRO_LIBS) $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib
 
@@ -81,7 +84,7 @@ $(STALL_EQUIVALENCE_DIR)/broken/eqcheck/fail: $(STALL_LAYOUT)/final.v $(STALL_EQ
 	@mkdir -p $(@D)
 	sed "s/^\(    \.D\)(stall_read_data_eco)/\1(net15028)/" $< > $(STALL_EQUIVALENCE_DIR)/broken/final.v
 	! grep -q "\.D(stall_read_data_eco)" $(STALL_EQUIVALENCE_DIR)/broken/final.v
-	! EQCHECK="$(EQCHECK)" EQCHECK_NETLIST=$(STALL_EQUIVALENCE_DIR)/broken/final.v \
+	! EQCHECK="$(EQCHECK)" $(STALL_EQUIVALENCE_RESET) EQCHECK_NETLIST=$(STALL_EQUIVALENCE_DIR)/broken/final.v \
 	  EQCHECK_REFERENCE=$(STALL_EQUIVALENCE_DIR)/reference.v EQCHECK_WORK_NAME=broken/eqcheck \
 	  tools/eqcheck.sh $(STALL_EQUIVALENCE_DIR) rr_core "core_clk hclk" "L R SL" $(EQCHECK_WALL_S) $(THREADS) \
 	  $(SYNTH_MACRO_LIBS) $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib

@@ -67,7 +67,9 @@ read_sdc [dict get $settings sdc]
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort high -goal area -stages $out_dir/stages
+# The speed goal takes the AOI and OAI gates that the area goal passes
+# over, and so keeps the flag's logic within one cluster's spares.
+synthesize -effort high -goal speed -stages $out_dir/stages
 write_netlist -noattr $out_dir/$level.v
 
 report_checks -path_count 5 > $out_dir/reports/paths.txt
