@@ -136,17 +136,18 @@ host-unit:
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci-signoff-sources ci-flow ci-floorplan ci-early signoff
-# The sources of the current release: the patched copies of release 1.1 at
-# the top, which release 1.2 keeps, and the tile. The mutants of the top's
-# bench are left to make signoff, to keep CI near half an hour with the
-# spare stages.
+# The sources of the current release: the patched copies of release 1.3 at
+# the top, and the tile, which release 1.3 keeps from 1.2. The mutants of
+# the top's bench are left to make signoff, to keep CI near half an hour
+# with the spare and ECO stages.
 ci-signoff-sources:
-	$(MAKE) eco-sources
-	signoff run signoff/rr_core_spares.toml --only lock,design,bench,coverage --out $(CI_OUT)/rr_core_spares_sources
+	$(MAKE) stall-sources
+	signoff run signoff/rr_core_stall.toml --only lock,design,bench,coverage --out $(CI_OUT)/rr_core_stall_sources
 	signoff run signoff/rr_tile_spares.toml --only lock,design,bench --out $(CI_OUT)/rr_tile_spares_sources
 
 # The flow at full size through routing at both levels, the ECO of release
 # 1.1 to its final database, the spare stages of release 1.2 with their
+# checks, the metal-only ECO of release 1.3 with its patch and top row
 # checks, the equivalence of the netlists, the floorplan check, the
 # constraints on the placed DEFs, and the final slack and router markers
 # against the open items.
@@ -159,6 +160,7 @@ ci-flow:
 	$(MAKE) core-final bump-sources-check
 	$(MAKE) eco-ci
 	$(MAKE) spares-ci
+	$(MAKE) stall-ci
 	$(MAKE) tile-scan core-scan scan-ports
 	$(MAKE) ci-floorplan
 	$(MAKE) ci-early

@@ -635,6 +635,86 @@ of the two moved fails the tile's clock check. The stitched chain changes
 length, so its test patterns must be made again, as for release 1.1
 (section 12.3).
 
+14 Release 1.3 OUT_STALL
+=======================
+
+14.1 Change
+-----------
+
+Release 1.3 adds one STATUS bit, OUT_STALL at bit 21, which tells the image
+computer whether the output port was held off during a run. Its latency,
+its clear by a write of 1 and its resets are given in the Daroca-RR
+interface specification, section 2.2, and the requests that can meet it in
+section 5 there. The bit is made in metal only on the routed release 1.2
+top: 15 spare cells of five clusters are wired into it, every instance keeps
+its master and place, and M8 and M9 are unchanged. The tile is that of
+release 1.2, and its views are unchanged. The ECO's flow, its figures and
+its masks are given in the release 1.3 record.
+
+The spares that release 1.3 uses are marked below by cluster, with the
+number of cells each cluster has left. A cell used as another function
+(a NOR2x1 wired as an inverter, an AOI22x1 with its B inputs on the tie net
+as a NAND2) is named with the function that it stands for.
+
+.. include:: generated/stall_spares_rr_core.rst
+
+The patch's wiring and the used spares are drawn below on the final layout
+of release 1.3, with every other signal wire and standard cell left out.
+The stall register stands at the output unit (north-east), the relay half
+way along the north strip and the flag beside the register block, west of
+the SRAM columns.
+
+.. figure:: images/rr_core_stall.png
+   :width: 450
+
+   Wiring of the OUT_STALL patch on rr_core, drawn by ``make stall-picture``
+   from the current build.
+
+14.2 Scan
+---------
+
+Each of the three new flops is stitched into the nearest core_clk chain,
+ahead of the nearest chain flop, so chains 24, 26 and 29 each become one
+flop longer and change parity. The other 29 chains, the ports and the
+clocks are those of release 1.2.
+
+=====  ===========  ===========  ==============  ==========================
+Chain  Length 1.2   Length 1.3   Parity 1.3      New flop
+=====  ===========  ===========  ==============  ==========================
+24     1858         1859         inverting       ``spare_c18_flop0`` (flag)
+26     1840         1841         inverting       ``spare_c34_flop0`` (relay)
+29     1843         1844         non-inverting   ``spare_c35_flop0`` (stall)
+=====  ===========  ===========  ==============  ==========================
+
+The test patterns of chains 24, 26 and 29 must be made again. The chain
+report beside the final DEF (``reports/scan_chains.txt``) gives every
+chain's order with the new flops in place.
+
+14.3 Clock
+----------
+
+The new flops are sinks on leaves of the ungated core_clk tree, reached
+from the port through buffers alone, and no cell of the tree changes. The
+leaves and the arrival at their sinks (SS, func, on the flow's extraction)
+are given below.
+
+=================  ==========================  =====  ===============  ==============
+Flop               Leaf                        Sinks  Arrival 1.2 (ps)  Arrival 1.3 (ps)
+=================  ==========================  =====  ===============  ==============
+spare_c18_flop0    clknet_leaf_129_core_clk    20     560.9            561.4
+spare_c34_flop0    clknet_leaf_263_core_clk    19     567.7            568.2
+spare_c35_flop0    clknet_leaf_223_core_clk    18     558.3            558.7
+=================  ==========================  =====  ===============  ==============
+
+14.4 Views
+----------
+
+Release 1.3 is handed over with the views of section 10.1, made by the same
+scripts from the 1.3 database (``make handoff``), with the tile's views of
+release 1.2. The LEF and both SDCs of the top equal those of release 1.2, so
+the block is placed, connected and constrained as before. The GDS, the
+netlist, the Liberty views and the SPEFs must be taken again.
+
 Appendix A Pin list
 ===================
 

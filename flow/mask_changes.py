@@ -78,12 +78,17 @@ def via_layer(name):
 parser = argparse.ArgumentParser()
 parser.add_argument("start")
 parser.add_argument("eco")
+parser.add_argument("--net-layers", help="also write the layers and wire length of each changed net's new wiring")
 arguments = parser.parse_args()
 
 changes = collections.defaultdict(lambda: [0, 0, set()])
+changed_nets = {}
 for section in ("NETS", "SPECIALNETS"):
     before = wiring(arguments.start, section)
     after = wiring(arguments.eco, section)
+    for net in set(before) | set(after):
+        if before.get(net, set()) != after.get(net, set()):
+            changed_nets[net] = after.get(net, set())
     for net in set(before) | set(after):
         old = before.get(net, set())
         new = after.get(net, set())
@@ -103,3 +108,19 @@ for layer in sorted(changes, key=lambda name: (order.index(name) if name in orde
     print(f"{layer:<6} {added:>7} {removed:>8} {len(nets):>5}")
 unchanged = [layer for layer in order if layer not in changes]
 print("unchanged " + " ".join(unchanged))
+
+if arguments.net_layers:
+    with open(arguments.net_layers, "w") as table:
+        table.write(f"{'net':<32} {'length_um':>9}  layers of the new wiring\n")
+        for net in sorted(changed_nets):
+            length = 0.0
+            layers = collections.Counter()
+            for layer, shape, kind in changed_nets[net]:
+                if kind:
+                    continue
+                points = [(int(x), int(y)) for x, y in shape if x is not None and y is not None]
+                for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                    length += (abs(x1 - x0) + abs(y1 - y0)) / 1000.0
+                    layers[layer] += (abs(x1 - x0) + abs(y1 - y0)) / 1000.0
+            used = " ".join(f"{layer} {value:.1f}" for layer, value in sorted(layers.items()))
+            table.write(f"{net:<32} {length:9.1f}  {used}\n")

@@ -5,7 +5,6 @@
 # chain with the lengthened ones, the equivalence of the laid-out netlist
 # and the rebuilt earlier databases, each with a broken input that must
 # fail, and the top's own checks on the 1.3 layout.
-STALL_CHECKS = $(STALL_DIR)/checks
 STALL_LEVEL_CHECKS = $(STALL_CHECKS)/levels
 STALL_BROKEN = $(STALL_CHECKS)/broken
 
@@ -94,3 +93,13 @@ stall-own-checks:
 	mv $(STALL_CHECKS)/summary.txt.tmp $(STALL_CHECKS)/summary.txt; \
 	cat $(STALL_CHECKS)/summary.txt; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# The 1.3 database with its patch, top row and rebuilt checks. GDS, views,
+# scan shift, equivalence and sign-off are left to make signoff.
+.PHONY: stall-ci
+stall-ci: $(STALL_LAYOUT)/final.odb
+	$(MAKE) --no-print-directory CHECK_ONLY=1 $(STALL_CHECKS)/patch.txt $(STALL_CHECKS)/top_rows.txt \
+	  $(STALL_CHECKS)/rebuilt.txt

@@ -267,9 +267,17 @@ registers = sorted(register_rule, key=lambda name: register_rule[name].startswit
 for name in registers:
     master = patch[name][0]
     if register_rule[name] == "near_ports":
-        # Bound nets alone place it, where it has any.
+        # Bound nets alone place it, its own or those of the gates next to
+        # it, where there are any.
         points = [point for net in patch[name][1].values() if net != "clk"
                   for point in fixed_points(net, position[name])]
+        if not points:
+            for net in patch[name][1].values():
+                for other, pin in patch_nets.get(net, []):
+                    if other == name or other in register_rule:
+                        continue
+                    points += [point for other_net in patch[other][1].values()
+                               for point in fixed_points(other_net, position[name])]
         if points:
             position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         take(name, nearest_cluster(position[name], master), master)
@@ -343,7 +351,21 @@ while len(assigned) < len(patch):
 # Connections
 # ----------------------------------------------------------------------------
 # Internal nets take the prefix stall_, bound ports their net in the top.
+# A register's output net takes the register's name in the RTL, so that the
+# equivalence checks can pair the spare flop, whose own name stays, with the
+# register that it carries.
+register_net = {}
+for name, (master, pins) in patch.items():
+    if base_master(master) == "DFFHQNx1":
+        register = name.split("/", 1)[1].split("$")[0]
+        rtl_name = rules.get("register_nets", {}).get(register)
+        if rtl_name:
+            register_net[pins["QN"]] = rtl_name
+
+
 def top_net(net):
+    if net in register_net:
+        return register_net[net]
     if net in ports:
         return ports[net]
     if net in outputs or net in joins:

@@ -82,11 +82,27 @@ $(ECO_TABLES): TABLES_CORE_NAME       = rr_core-eco
 $(ECO_TABLES): TABLES_VIEWS_REFERENCE = --reference-views $(CORE_VIEWS_DIR) --reference-gds $(CORE_LAYOUT)/final.gds
 $(ECO_TABLES): export TABLES_TARGET   = integration-tables-1v1
 
-.PHONY: integration-tables integration-tables-1v1 integration-tables-bad integration-tables-bad-1v1
+# Release 1.3, against the views of release 1.2
+STALL_TABLES = integration-tables-1v3
+
+$(STALL_TABLES): GENERATED              = doc/generated/1v3
+$(STALL_TABLES): TABLES_CORE_LAYOUT     = build/stall/layout
+$(STALL_TABLES): TABLES_CORE_CHECKS     = build/stall/checks/levels
+$(STALL_TABLES): TABLES_CORE_REPORT     = build/signoff/rr_core-stall/report.json
+$(STALL_TABLES): TABLES_CORE_NAME       = rr_core-stall
+$(STALL_TABLES): TABLES_VIEWS_REFERENCE = --reference-views build/spares/rr_core/layout/views \
+                                          --reference-gds build/spares/rr_core/layout/final.gds
+$(STALL_TABLES): TILE_LAYOUT            = build/spares/rr_tile/layout
+$(STALL_TABLES): export TABLES_TARGET   = integration-tables-1v3
+
+.PHONY: integration-tables integration-tables-1v1 integration-tables-1v3 integration-tables-bad integration-tables-bad-1v1
 integration-tables:
 	$(integration_tables)
 
 integration-tables-1v1:
+	$(integration_tables)
+
+integration-tables-1v3:
 	$(integration_tables)
 
 # ----------------------------------------------------------------------------

@@ -327,3 +327,7 @@ foreach name [lsort $changed] {
 close $file
 puts "stall_1: [llength $flops] flops, [llength $stall_cells] spares used, [llength $changed] nets changed"
 save_stage stall_1_patch
+
+# The patched netlist before routing is the reference of the sign-off
+# equivalence check, since the spare flops keep their own names.
+write_verilog -remove_cells [physical_masters] $layout_dir/stall_1_patch.v

@@ -17,32 +17,33 @@ module rr_out_stall_eco (
   output logic flag
 );
 
-  // Stall register and relay
-  logic out_stall;
-  logic output_stall_relay;
+  // The spare scan flop has only QN, so each register is kept inverted here,
+  // and the flop's QN carries the register's true value under its RTL name.
+  logic out_stall_n;
+  logic output_stall_relay_n;
+  logic out_stall_flag_n;
+  logic out_stall_clear;
 
+  // Stall register and relay
   always_ff @(posedge clk) begin
-    out_stall          <= stall;
-    output_stall_relay <= out_stall;
+    out_stall_n          <= !stall;
+    output_stall_relay_n <= out_stall_n;
   end
 
   // Flag
   // The held write data is read at its inverted output.
-  logic out_stall_flag;
-  logic out_stall_clear;
-
   assign out_stall_clear = register_write & status_index_low & status_index_high & !write_data_n;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      out_stall_flag <= 1'b0;
-    end else if (output_stall_relay) begin
-      out_stall_flag <= 1'b1;
+      out_stall_flag_n <= 1'b1;
+    end else if (!output_stall_relay_n) begin
+      out_stall_flag_n <= 1'b0;
     end else if (out_stall_clear) begin
-      out_stall_flag <= 1'b0;
+      out_stall_flag_n <= 1'b1;
     end
   end
 
-  assign flag = out_stall_flag;
+  assign flag = !out_stall_flag_n;
 
 endmodule

@@ -99,8 +99,8 @@ equivalence and sign-off of the 1.2 layouts are also left to `make
 signoff`. CI's own time for release 1.1 was 1,983 s on a clean checkout.
 A local run of `.ci/run` from a clean checkout of commit f901e60, with an
 empty HOME and an empty build folder, passed in 1,617 s (27 minutes) with
-the release run's sign-off beside it on the same machine; CI's own time
-for release 1.2 is not yet on record.
+the release run's sign-off beside it on the same machine. CI's own run of
+release 1.2 passed in 1,761 s.
 
 Open for release 1.2: the router moved 45 tile nets and 77 top nets
 beside the spares despite the held wiring, one clock leaf net at each
