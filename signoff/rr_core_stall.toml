@@ -149,12 +149,13 @@ fails = "bench"
 start  = "build/spares/rr_core/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
 layers = ["M8", "M9"]
-except = ["spare_c18_*", "spare_c25_buf", "spare_c32_buf", "spare_c34_flop0", "spare_c34_inv0", "spare_c35_flop0", "spare_c35_inv0",
+except = ["spare_c18_*", "spare_c22_buf", "spare_c28_buf", "spare_c31_buf", "spare_c33_buf",
+          "spare_c34_flop0", "spare_c34_inv0", "spare_c35_flop0", "spare_c35_inv0",
           "u_host.u_register_block.response_read_data[21]$_DFF_P_",
           "u_sequencer.next_block_left[6]$_DFFE_PP_",
           "u_pixel_distribution.pix_data0[1]$_DFF_P_",
           "u_output_unit.g_tile[7].g_slot[1].g_lane[7].g_result.result[0]$_DFF_P_"]
-reason = "release 1.3 wires OUT_STALL onto 15 spares of five clusters in metal only (c18 holds the flag, its logic and the read term, c34 the relay, c35 the stall register, c25 and c32 a repeater each); the bit 21 read data register takes the read term at D, and three chain flops take a used spare flop's output at SI"
+reason = "release 1.3 wires OUT_STALL onto 17 spares of seven clusters in metal only (c18 holds the flag, its logic and the read term, c34 the relay, c35 the stall register, c22, c28, c31 and c33 a repeater each); the bit 21 read data register takes the read term at D, and three chain flops take a used spare flop's output at SI"
 
 # ECO figures
 # cells_added: no TIEHIx1 is used, since no spare input must be tied high,
@@ -177,9 +178,9 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# nets_rerouted: the 37 nets whose pins changed, 15 of them new. Every other
-# net was held while they were routed, and none moved. The release 1.3
-# record names each with its slack.
+# nets_rerouted: the 41 nets whose pins changed, 17 of them new, and the 11
+# nets with M1 or M2 wire beside a used spare that the router moved. Every
+# other net was held. The release 1.3 record names each with its slack.
 [[goal]]
 figure = "nets_rerouted"
-max    = 37
+max    = 52

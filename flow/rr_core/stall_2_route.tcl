@@ -42,15 +42,63 @@ puts "stall_2: [llength $changed] nets to route, [llength $extended] of them ext
 # Held wiring
 # ----------------------------------------------------------------------------
 # Every other signal net is made special, so that the router takes its wire
-# as fixed and moves none of it. The used spares' pins were reached with no
-# net left free in the first runs.
+# as fixed. A net with M1 or M2 wire within the margin of a used spare is
+# left free, since it can close the way into a spare's pin, and the router
+# moves it only where it must.
+set units [$block getDbUnitsPerMicron]
+set reach [expr {round($stall_free_margin * $units)}]
+set areas {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && ![string match spare_*_tie_* [$net getName]]} {
+      set in_use 1
+    }
+  }
+  if {!$in_use} continue
+  set box [$inst getBBox]
+  lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
 set held {}
+set free {}
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} continue
+  set wire [$net getWire]
+  set near 0
+  if {$wire ne "NULL"} {
+    $iterator begin $wire
+    while {!$near && [$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2}} continue
+      foreach area $areas {
+        lassign $area a0 b0 a1 b1
+        if {[$shape xMax] > $a0 && [$shape xMin] < $a1 && [$shape yMax] > $b0 && [$shape yMin] < $b1} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {$near} {
+    lappend free [$net getName]
+    continue
+  }
   $net setSpecial
   lappend held $net
 }
-puts "stall_2: [llength $held] nets held"
+puts "stall_2: [llength $areas] spares used, [llength $held] nets held, [llength $free] free beside them"
+set file [open $report_dir/stall_2_free_nets.txt w]
+puts $file [join $free \n]
+close $file
 
 # ----------------------------------------------------------------------------
 # Route

@@ -32,6 +32,10 @@ set stall_slew_limit_ps  320.0
 # rerouted nets that climbed there, and M8 and M9 are never touched.
 set stall_layers         M2-M5
 
+# Nets with M1 or M2 wire within this many um of a used spare stay free for
+# the route, since they can close the way into a spare's pin.
+set stall_free_margin    0.1
+
 # The chains of the 1.2 top are those of the 1.1 ECO, which 1.2 left as
 # they were.
 set stall_chain_report   build/eco/layout/reports/scan_chains.txt
