@@ -62,6 +62,12 @@ $(foreach module,$(STALL_PATCH_MODULES),$(eval $(call stall_patch_rule,$(module)
 # registers under their own names, inverted, and no relation between the
 # registers was found from power-up, so both designs start from both resets.
 STALL_EQUIVALENCE_RESET = EQCHECK_RESET="core_rst_n=0 hresetn=0"
+
+# A trial from both resets found no relation between the registers before
+# its search budget ran out (2,318 s of a 3,600 s wall), so the check runs
+# with a 1,200 s wall and its failure is listed, rather than holding the
+# release run for an hour.
+STALL_EQUIVALENCE_WALL_S = 1200
 STALL_EQUIVALENCE_DIR = $(STALL_DIR)/layout_eqcheck
 STALL_REFERENCE_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                         $(SYNTH_MACRO_LIBS) $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib
@@ -75,10 +81,11 @@ $(STALL_EQUIVALENCE_DIR)/reference.v: $(STALL_SRC)/.applied $(SPARE_TILE_ABSTRAC
 $(STALL_EQUIVALENCE_DIR)/eqcheck/pass: $(STALL_LAYOUT)/final.v $(STALL_EQUIVALENCE_DIR)/reference.v \
                                        $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib tools/eqcheck.sh
 	EQCHECK="$(EQCHECK)" $(STALL_EQUIVALENCE_RESET) EQCHECK_NETLIST=$(STALL_LAYOUT)/final.v EQCHECK_REFERENCE=$(STALL_EQUIVALENCE_DIR)/reference.v \
-	  tools/eqcheck.sh $(STALL_EQUIVALENCE_DIR) rr_core "core_clk hclk" "L R SL" $(EQCHECK_WALL_S) $(THREADS) \
+	  tools/eqcheck.sh $(STALL_EQUIVALENCE_DIR) rr_core "core_clk hclk" "L R SL" $(STALL_EQUIVALENCE_WALL_S) $(THREADS) \
 	  $(SYNTH_MACRO_LIBS) $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib
 
-# A copy whose flag takes the read select in place of its own output must fail.
+# A copy whose bit 21 read data register takes its 1.2 input back, past the
+# read term, must fail.
 $(STALL_EQUIVALENCE_DIR)/broken/eqcheck/fail: $(STALL_LAYOUT)/final.v $(STALL_EQUIVALENCE_DIR)/reference.v \
                                               $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib tools/eqcheck.sh
 	@mkdir -p $(@D)
