@@ -41,6 +41,20 @@ rr_core-spares,setup_slack_ns,0.005449
 rr_core-spares,synth_cells,22930
 rr_core-spares,timed_endpoints,51092
 rr_core-spares,wire_length_um,678692
+rr_core-stall,bench_pass_cycles,1452
+rr_core-stall,cell_area_um2,7588.41
+rr_core-stall,core_area_um2,170584
+rr_core-stall,die_area_um2,174172
+rr_core-stall,excepted_endpoints,1402
+rr_core-stall,exceptions,10
+rr_core-stall,hold_slack_ns,0.008811
+rr_core-stall,max_delays_ns,6.74
+rr_core-stall,period_ns,0.7407
+rr_core-stall,power_mw,237.672
+rr_core-stall,setup_slack_ns,0.006577
+rr_core-stall,synth_cells,45626
+rr_core-stall,timed_endpoints,51104
+rr_core-stall,wire_length_um,679528
 rr_tile,bench_pass_cycles,1452
 rr_tile,cell_area_um2,4148.99
 rr_tile,core_area_um2,6307.89
