@@ -646,7 +646,7 @@ computer whether the output port was held off during a run. Its latency,
 its clear by a write of 1 and its resets are given in the Daroca-RR
 interface specification, section 2.2, and the requests that can meet it in
 section 5 there. The bit is made in metal only on the routed release 1.2
-top: 15 spare cells of five clusters are wired into it, every instance keeps
+top: 17 spare cells of seven clusters are wired into it, every instance keeps
 its master and place, and M8 and M9 are unchanged. The tile is that of
 release 1.2, and its views are unchanged. The ECO's flow, its figures and
 its masks are given in the release 1.3 record.
@@ -661,8 +661,8 @@ as a NAND2) is named with the function that it stands for.
 The patch's wiring and the used spares are drawn below on the final layout
 of release 1.3, with every other signal wire and standard cell left out.
 The stall register stands at the output unit (north-east), the relay half
-way along the north strip and the flag beside the register block, west of
-the SRAM columns.
+way along the north strip and the flag beside the register block, between
+the SRAM columns, with two spare buffers as repeaters on each half.
 
 .. figure:: images/rr_core_stall.png
    :width: 450

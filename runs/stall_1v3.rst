@@ -20,8 +20,8 @@ views unchanged. No cell is added, removed, moved or resized, and fillers
 stay, so every instance keeps its master and place. The tile has no 1.3
 change.
 
-2 Bit and read path
-===================
+2 Read path
+===========
 
 The bit was to be bit 9 if the read data register input of bit 9 had the
 margin for one more gate, about 60 ps at SS with its detour. The 1.2
@@ -86,7 +86,7 @@ their bound nets, the relay to the cluster that splits the path between
 them most evenly. Gates follow, each to the cluster with the least wire to
 what is already placed, leaning to the flag's cluster where the wire is
 equal. A two-input gate or an inverter may take another free spare of the
-cluster wired to the same function. A patch net longer than 150 um gets
+cluster wired to the same function. A patch net longer than 100 um gets
 spare buffers at even steps. The patch list of the build is:
 
 ==================  ==============  ==================================================
@@ -95,10 +95,12 @@ Spare               Function        Connections
 spare_c35_flop0     stall register  D from spare_c35_inv0 (complement of net18355),
                                     QN ``u_output_unit.out_stall``
 spare_c35_inv0      INVx1           A net18355
-spare_c32_buf       repeater        A ``u_output_unit.out_stall``
-spare_c34_inv0      INVx1           A ``u_output_unit.out_stall_r1``
+spare_c33_buf       repeater        first of two on ``u_output_unit.out_stall``
+spare_c31_buf       repeater        second
+spare_c34_inv0      INVx1           A the repeated stall register output
 spare_c34_flop0     relay           D from spare_c34_inv0, QN ``output_stall_relay``
-spare_c25_buf       repeater        A ``output_stall_relay``
+spare_c28_buf       repeater        first of two on ``output_stall_relay``
+spare_c22_buf       repeater        second
 spare_c18_flop0     flag            D from spare_c18_aoi22, QN
                                     ``u_host.u_register_block.out_stall_flag``
 spare_c18_inv0      INVx1           A net15057 (reset, made active low)
@@ -112,10 +114,10 @@ spare_c18_ao21      AO21x1          _23552_ and the flag, ORed with net15028,
                                     into read data bit 21
 ==================  ==============  ==================================================
 
-Release 1.3 uses 15 spares of five clusters (c18: 10, c34: 2, c35: 2, c25
-and c32: 1 each); 555 of the top's 570 spares are left, and the generated
-table of the integration notes, section 14.1, marks the used ones. No
-TIEHIx1 is used.
+Release 1.3 uses 17 spares of seven clusters (c18: 9, c34 and c35: 2
+each, c22, c28, c31 and c33: 1 each); 553 of the top's 570 spares are
+left, and the generated table of the integration notes, section 14.1,
+marks the used ones. No TIEHIx1 is used.
 
 4 Flow
 ======
@@ -139,8 +141,8 @@ stall_3_final  Final database, DEF, netlist, SPEF and figures, tight paths
 views, SDCs    One session a corner or mode, as in release 1.2
 =============  ============================================================
 
-5 Clock, scan and scan_en
-=========================
+5 Clock and scan
+================
 
 Each used flop takes the nearest leaf of the ungated core_clk tree (reached
 from the port through buffers alone) that has fewer than 26 sinks once it
@@ -179,67 +181,237 @@ passes (section 8).
 =======
 
 The first half runs from the stall register at c35 (328, 385 um), beside
-the output port registers, west along the north strip through the buffer
-of c32 (200, 379) to the relay's inverter at c34 (103, 384): 137.7 and
-102.4 um, almost all on M4. The second half runs from the relay at c34
-south through the buffer of c25 (101, 302) to the flag's logic at c18 (45,
-217): 83.4 um, mostly on M5, and 142.8 um on M4 and M5. The flag's own
-logic stays within c18, on M2 and M3. The setup slacks of the halves on
-sign-off's extraction are given in section 9.
+the output port registers, west along the north strip through the buffers
+of c33 (241, 379) and c31 (170, 377) to the relay's inverter at c34 (103,
+384): 97.3, 78.4 and 74.5 um, almost all on M4. The second half runs from
+the relay at c34 south through the buffers of c28 (101, 345) and c22 (51,
+280) to the flag's logic at c18 (45, 217): 40.3, 116.1 and 70.6 um, mostly
+on M4 and M5. The flag's own logic stays within c18, on M2 to M4. The
+setup slacks of the halves on sign-off's extraction are given in section
+9.
 
 7 Masks
 =======
 
 Only the nets whose pins changed were routed, on M2 to M5, with every other
-net held as special wiring, and no held net moved. The wiring that changed,
-by layer, from ``make stall-record`` (``flow/mask_changes.py``) on the 1.2
-and 1.3 DEFs:
+net held as special wiring except the 44 nets with M1 or M2 wire within
+0.1 um of a used spare, which could close the way into a spare's pin. The
+router moved 11 of them. The wiring that changed, by layer, from ``make
+stall-record`` (``flow/mask_changes.py``) on the 1.2 and 1.3 DEFs:
 
 =====  =====  =======  ====
 Layer  Added  Removed  Nets
 =====  =====  =======  ====
-M2     149    110      36
-M3     151    81       37
-M4     104    26       27
-M5     47     16       15
-M6     0      13       3
-M7     0      9        3
-V1     71     54       33
-V2     149    77       37
-V3     87     27       27
-V4     92     7        15
-V5     0      7        3
-V6     0      17       3
+M2     261    179      51
+M3     302    176      52
+M4     225    102      39
+M5     101    100      27
+M6     0      43       12
+M7     0      20       7
+V1     81     65       39
+V2     312    178      51
+V3     209    107      39
+V4     196    55       27
+V5     0      45       12
+V6     0      39       7
 =====  =====  =======  ====
 
 The masks that change are V1 to V6 and M2 to M7. M1, M8, M9, V7 and V8 are
 unchanged; sign-off counts the M1 to M2 vias on M1 as well, so its frozen
 table lists M8 and M9 as the unchanged layers. M6 and M7 only lose shapes:
-three rerouted nets that climbed there in 1.2 (net15028, the read data
-bit's old input, and the bound nets net13868 and net18355) are routed again
-below M6.
+rerouted nets that climbed there in 1.2 (among them net15028, the read
+data bit's old input, and the bound nets net13868 and net18355) are routed
+again below M6.
 
 8 Size of the change and checks
 ===============================
 
-TBD
+The ECO's figures come from sign-off's frozen check against the routed 1.2
+DEF, in the release run of section 10:
+
+=================  =====  =============================================
+Figure             1.3    Made up of
+=================  =====  =============================================
+cells_added        0      no TIEHIx1 is used
+cells_removed      0
+cells_resized      0
+cells_moved        0
+nets_rerouted      52     17 new nets of the patch, 24 nets whose pins
+                          changed (bound nets, clock and scan_en leaves,
+                          scan nets, tie nets and the read data bit's
+                          old input) and 11 free nets beside the used
+                          spares that the router moved
+=================  =====  =============================================
+
+The frozen table passes: ports, pins, pin order, outline, placement, base
+layers, clock tree and netlist, with only the used spares, the read data
+register of bit 21 and the three chain followers under except, and the
+wiring of M8 and M9. ``make stall-record-tables`` times every changed net
+on sign-off's extraction (``runs/generated/stall_changed_nets_rr_core.txt``).
+The 11 moved nets are all far from the tight paths; their least setup
+slack is given in section 9.
+
+Sign-off's equivalence check compares the final netlist with the patched
+netlist before routing (``stall_1_patch.v``), since the spare flops keep
+their own names, and its rtl check compares the final netlist with the 1.3
+RTL. With the flag under ``[[retimed]]``, rtl pairs the stall register and
+the relay by their named output nets and proves every compare point but
+one: the next state of read data bit 21, which the flag feeds, rests on
+64 random runs of 20,000 cycles. The bench passes on the RTL and at gate
+level on both netlists, and the seven faults of OUT_STALL each fail it.
+The project's equivalence check of the laid-out netlist with the 1.3 RTL
+found no relation between the registers in any of its trials, and fails
+(section 12).
 
 9 Timing
 ========
 
-TBD
+Sign-off figures before (1.2) and after (1.3), setup at SS and hold at FF:
+
+=================================  ===============  ===============
+Figure                             rr_core 1.2      rr_core 1.3
+=================================  ===============  ===============
+Setup, func                        +5.4 ps          +6.6 ps
+Hold, func                         +8.7 ps          +8.8 ps
+Setup, shift                       +25.3 ps         +17.4 ps
+Hold, shift                        +8.7 ps          +8.8 ps
+out_ready to the port registers    +5.4 ps          +6.6 ps
+Read data bit 21, core_clk paths   +125.5 ps        +67.7 ps
+Read data bit 21, hclk crossing    +194.5 ps        +130.3 ps
+CLIPPED count, hclk crossing       +45.6 ps         +17.4 ps
+Stall register D (from out_ready)                   +61.7 ps
+Relay D (first half)                                +144.9 ps
+Flag D (second half and clear)                      +90.4 ps
+Power at TT                        237.66 mW        237.67 mW
+=================================  ===============  ===============
+
+The read data bit lost 58 ps to the AO21 and its detour from c18, about
+the 60 ps that the choice of the bit allowed for. The out_ready path did
+not take the stall's load (its port net is untouched, and net18355 is a
+buffered copy), and gained 1.2 ps. The least shift setup is now the CLIPPED
+count's crossing path, 28.2 ps worse than in 1.2 because the clear's
+decode takes one more load on ``_23551_`` and ``_20180_``; it stays
+positive. The own checks' flat timing across the hierarchy, on the flow's
+timer with every tile's parasitics, reads that path at -5.1 ps in both
+modes and fails; its hold is +10.0 ps. Clock insertion and skew across the
+hierarchy stay at 607.2 and 74.9 ps at SS, and the IR sum at 2.37%.
 
 10 Sign-off
 ===========
 
-TBD
+The release run, ``make signoff RELEASE=1`` from a clean checkout of
+commit fae5524 with an empty build folder, rebuilt the 1.0 tile and top,
+the 1.1 ECO and the 1.2 tile and top byte for byte
+(``releases/release_1v3_starts.sha256``) and built the 1.3 database
+(final DEF 315558f94646). Before the top's run began, the checkout was
+fast-forwarded to commit 1c22185, which adds the 1.3 figures of
+``runs/signoff.csv`` (written by a partial run with ``--record`` on the
+same database) and the 1,200 s wall of the layout equivalence check. The
+status lines are in ``runs/excerpts/rr_core_stall_signoff.txt`` and
+``runs/excerpts/rr_tile_spares_signoff_1v3.txt``:
+
+::
+
+  SIGNOFF PASS rr_tile-spares: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+  PASS  frozen       11 of 11 items passed, 389 s
+  PASS  rtl          7 of 7 items passed, 1173 s
+          note: not a full proof: 1 of 36546 compare points rest on 20000 random cycles (u_host.u_register_block.response_read_data[21])
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       7 of 7 items passed, 364 s
+  SIGNOFF PASS rr_core-stall: 31 passed; not applicable: lock, antenna, rebuilt
+
+The lock check is not applicable outside the project's folder. The own
+checks on the 1.3 database (``make stall-own-checks``) are given in
+``runs/excerpts/stall_own_checks.txt``. The flat setup across the
+hierarchy fails at -5.1 ps (section 9), and the project's equivalence
+check of the laid-out netlist gives no answer and fails (section 12).
 
 11 Attempts that failed
 =======================
 
-TBD
+- The flag's logic synthesized for area came out as three AO21x1, one
+  more than c18 holds with the read term. The mapping spread it over c18,
+  c19 and c21, and the clear's path from the held request registers into
+  the flag missed its 700 ps crossing bound by 51 ps at SS on the flow's
+  extraction. The far loads on ``_23551_`` and ``_20180_`` also took the
+  CLIPPED count's crossing path 36 ps under its bound.
+- On INVx1, NAND2x1 and NOR2x1 alone, the flag needed four NOR2 where c18
+  holds three that can serve (two NOR2 and the AOI22 with its inputs
+  paired). One went to c19, 54 um away, and the clear's path missed by
+  68.7 ps. The speed goal of the patch synthesis takes the AOI22 and OAI22
+  gates, and the flag then fits c18.
+- The fourth NOR2 as an OAI22 with its B inputs on the cluster's TIEHIx1
+  fitted c18, but added a cell, and sign-off's equiv check could not pair
+  the flag with its spare flop on that build either.
+- With one repeater on each half (a 150 um step), the stall register's QN
+  net read 343.7 ps of slew at the first buffer against 320 ps, and 335.2
+  ps at its chain follower's SI. A 100 um step puts two buffers on each
+  half.
+- Every other net held: with one repeater a half the router reached every
+  used pin and moved no net, but with two it left six markers at the
+  repeater clusters. A second pass with every net free to mend them
+  rerouted 10,703 nets within M2 to M5 and left 14,387 markers, and was
+  dropped. The nets with M1 or M2 wire within 0.1 um of a used spare are
+  now left free, as in release 1.2: 44 are free, 11 moved, and no marker
+  is left.
+- Routing on M2 to M7 added 25 wire segments on M6 and 13 on M7. On M2 to
+  M5 the patch adds none there.
+- Rerouting the bound nets from scratch took the CLIPPED count's crossing
+  path to -6.1 ps at SS on the flow's extraction. Their wires are now kept
+  for the router to start from (-3.0 to -3.3 ps on the flow's extraction;
+  sign-off's extraction reads it positive, section 9).
+- The registers kept in true polarity with unnamed QN nets: sign-off's
+  equiv and rtl checks paired the stall register and the relay by their
+  behaviour but found no partner for the flag, whose next state depends on
+  itself. With the QN nets named after the registers, rtl took each net as
+  the register and found the complement. With the registers kept inverted
+  and the QN nets named, rtl pairs all three, and still finds the flag's
+  next state different, where the flop has a synchronous set in place of
+  the RTL's reset. The configuration now takes the patched netlist before
+  routing as the equivalence reference and lists the flag under
+  ``[[retimed]]`` (section 8).
+- The project's equivalence check of the laid-out netlist from power-up
+  ended with no answer twice (no relation between the registers found).
+  From core and fabric reset it ended with no answer again, its search
+  budget spent after 2,318 s. It runs from both resets with a 1,200 s wall
+  and is listed as failed (section 12).
+- The bench patch was first made against an older build of the 1.1
+  copies, and three of its hunks did not apply from a clean checkout. It
+  was rebased on the committed 1.1 bench, and both runs pass.
+- The first choice of SE leaves read their slews with scan_en under the
+  shift mode's case analysis, which gives no transition, and then took a
+  spare cluster's tie net for a leaf. The case on scan_en is now lifted,
+  and only leaves driven by a buffer count.
+- The first mapping placed the stall register at c33, 120 um from the
+  output unit, pulled west by the relay's chain. A register is now placed
+  by its bound nets, or by those of the gates next to it.
 
 12 Open items
 =============
 
-TBD
+- The project's equivalence check of the laid-out netlist with the 1.3 RTL
+  gives no answer: from power-up and from both resets the checker found no
+  relation between the registers, where the spare flops carry the new
+  registers inverted under their own names. It runs with a 1,200 s wall
+  and fails. Sign-off's rtl check proves every other compare point and
+  leaves read data bit 21 to random runs, and the bench at gate level and
+  the faults cover the flag's function.
+- The flat setup across the hierarchy fails at -5.1 ps on the CLIPPED
+  count's crossing path, which lost about 28 ps to the clear's decode
+  loads. Sign-off reads it at +17.4 ps, the top's least shift setup slack.
+  Three attempts did not restore the flow's margin (section 11), and no
+  other net carries that decode.
+- The router moved 11 held-free nets beside the used spares, each named in
+  the changed nets' table with its slack.
+- M6 and M7 change by removed shapes of rerouted nets, so the masks of M2
+  to M7 and V1 to V6 change. No fix kept the rerouted nets' old
+  upper-layer wiring.
+- The bench checks the clear's edge exactly but not a read's capture edge
+  (design review, section 7.4).
+- CI's own time for release 1.3 is not yet on record, and no local CI run
+  was made of this release.
+- The least setup slack among the changed nets on sign-off's extraction,
+  by the flow's timer, is +5.6 ps on ``_23551_`` (the table in
+  runs/generated), against +17.4 ps in sign-off's own report for the same
+  crossing; the two timers were not reconciled.
+- The open items of releases 1.0 to 1.2 stay open as before.

@@ -15,6 +15,96 @@ integration-tables` makes from the current layouts and sign-off reports.
 
 <img src="doc/images/rr_core_routed.png" alt="rr_core after routing" width="360">
 
+## Release 1.3
+
+Release 1.3 adds the STATUS bit OUT_STALL (bit 21, W1C), which tells the
+image computer whether the output port was held off during a run
+(interface specification, section 2.2). It is the first fix made in metal
+only: the routed release 1.2 top keeps every base layer, and 17 of its
+spare cells in seven clusters are wired into the stall register beside the
+output port, a relay half way along the north strip, the flag beside the
+register block and four repeaters. The RTL change is a patch on the 1.1 sources
+(`stall/rtl.patch`), the patch logic is synthesized alone onto the spares'
+masters and mapped onto the nearest clusters by `flow/stall_map.py`, and
+only the nets whose pins changed are routed, on M2 to M5, with every other
+net held. The tile is that of release 1.2. `make stall` builds the 1.3
+database. The record is "Release 1.3 OUT_STALL, metal-only ECO"
+([runs/stall_1v3.rst](runs/stall_1v3.rst)), the review findings M1 to M5
+are section 6 of the design review table, and the used spares, the
+lengthened scan chains and the clock leaves are in section 14 of the
+integration notes.
+
+<img src="doc/images/rr_core_stall.png" alt="OUT_STALL patch wiring on the top" width="360">
+
+The release run, `make signoff RELEASE=1` from a clean checkout of commit
+fae5524 with an empty build folder, rebuilt the 1.0 tile, the 1.0 top,
+the 1.1 ECO, the 1.2 tile and the 1.2 top byte for byte (final DEFs
+510f29b51a35, 1f9efb1027e7, f4ca620e5bca, a56507e3c974 and 685fa470b30f,
+the committed hashes), built the 1.3 database (final DEF 315558f94646, as
+in the working build) and ran the sign-off command with its release bars:
+**SIGNOFF PASS** for the 1.2 tile configuration (28 checks) and **SIGNOFF
+PASS** for the 1.3 top configuration (31 checks), with its frozen table
+(11 of 11), every goal and all seven faults met. Before the top's run
+began, the checkout was fast-forwarded to commit 1c22185, which adds only
+the 1.3 figures of `runs/signoff.csv` and the shorter wall of the layout
+equivalence check. The lock check is not applicable outside the project's
+folder. Its status lines are in [runs/excerpts](runs/excerpts)
+(`rr_core_stall_signoff.txt`, `rr_tile_spares_signoff_1v3.txt`,
+`stall_own_checks.txt`).
+
+Two targets of the own checks are missed. The flat setup across the
+hierarchy on the flow's timer reads -5.1 ps on the CLIPPED count's
+crossing path into the register block, which the clear's decode loads
+slowed by about 28 ps; sign-off's timing reads that path at +17.4 ps, and
+no attempt has restored the flow's margin. The equivalence checker gives no
+answer on the laid-out netlist against the 1.3 RTL, where the spare flops
+carry the new registers inverted under their own names; sign-off's `rtl`
+check proves all but one compare point and leaves read data bit 21, which
+the flag feeds, to random runs. Both stay open in `signoff/pending`.
+
+| Target | Limit | rr_core, 1.2 | rr_core, 1.3 | Source |
+|---|---|---|---|---|
+| Frozen against the routed 1.2 top | ports, pins, pin order, outline, placement, base layers, clock tree, netlist, M8 and M9 | | 11 of 11 pass | sign-off `frozen` |
+| Cells added, removed, resized, moved | TIEHIx1 used (0); 0, 0, 0 | | 0, 0, 0, 0 | sign-off `goals` |
+| Nets rerouted | changed nets and each moved net named | | 52 (17 new, 24 changed, 11 moved) | sign-off `goals`, make stall-record |
+| Masks changed | as few as the patch routes in; M8 and M9 never | | M2 to M7, V1 to V6 (M6, M7 removals only) | make stall-record |
+| Setup slack at SS, func | >= 0 | +5.4 ps | +6.6 ps | sign-off `slack` |
+| Hold slack at FF | >= 0 | +8.7 ps | +8.8 ps | sign-off `slack` |
+| Setup slack at SS, shift | >= 0 | +25.3 ps | +17.4 ps | sign-off `slack` |
+| out_ready path, read data bit 21, its crossing | >= 0 | +5.4, +125.5, +194.5 ps | +6.6, +67.7, +130.3 ps | sign-off `slack` |
+| Flat setup and hold across the hierarchy, SS and FF | >= 0 | +7.7 ps setup, +10.0 ps hold | **-5.1 ps setup (missed)**, +10.0 ps hold | make stall-own-checks |
+| Clock insertion and skew | 650 ps, 120 ps | 607.2 ps, 74.9 ps | 607.2 ps, 74.9 ps | make stall-own-checks |
+| Utilization, routed | 62%, within one point | 61.6% | 61.6% | sign-off `placement` |
+| Static IR drop | 2.5% top, 3% in all | 1.94% | 1.94% | sign-off `ir` |
+| Slew and the other electrical limits | both modes | pass | 13 of 13 pass | sign-off `electrical` |
+| DRC, LVS, router violations | 0 | pass, pass, 0 | pass, pass, 0 | sign-off `drc`, `lvs`, `routing` |
+| Equivalence | proved | sign-off `equiv`, `rtl`; own check passes | sign-off `equiv` (against the patched netlist) and `rtl` pass, `rtl` with read data bit 21 on random runs; the own check gives no answer and fails | sign-off, make stall-own-checks |
+| Scan shift through every chain | pass | 32 chains | 32 chains, 24, 26 and 29 one longer | make stall-own-checks |
+| Faults of OUT_STALL | each fails the bench | | 7 of 7 | sign-off `faults` |
+| Bench time, all runs | 40 s | 35.8 s | 35.7 s | sign-off `bench`, figure rtl_simulation_s |
+| Sign-off verdict, release bars | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS**, 31 checks (tile 1.2: **SIGNOFF PASS**, 28) | `signoff run --release` |
+
+`make signoff` rebuilds everything from a clean checkout and signs off the
+current release, 1.3: the 1.0 tile and top, the 1.1 ECO and the 1.2 tile
+and top, whose final DEFs must equal the committed hashes
+(`releases/release_1v3_starts.sha256`), then the 1.3 database, the 1.2
+tile configuration (`signoff/rr_tile_spares.toml`), the 1.3 top
+configuration (`signoff/rr_core_stall.toml`) and the own checks on the
+1.3 database (`make stall-own-checks`). Release 1.2 is still built and
+signed off with `make signoff-1.2`, release 1.1 with `make signoff-1.1`
+and release 1.0 with `make signoff-1.0`, from the same layout scripts as
+before. `make handoff` builds the 1.3 views of the top with the 1.2 views
+of the tile, and `make handoff-1.2`, `make handoff-1.1` and `make
+handoff-1.0` those of the earlier releases.
+
+CI runs the 1.3 stages with the patch, top row and rebuilt checks (`make
+stall-ci`), and its sign-off of the sources reads the 1.3 top
+configuration. GDS, views, scan shift, equivalence and sign-off of the 1.3
+database are left to `make signoff`. The 1.3 stages took 3 to 5 minutes
+on this machine, beside CI's 1,761 s for release 1.2. CI's own time for
+release 1.3 is not yet on record, and no local CI run was made of this
+release.
+
 ## Release 1.2
 
 Release 1.2 adds clusters of spare cells to the base layers of both levels,
@@ -79,17 +169,14 @@ are counted apart (3,024 in the twelve tiles and 570 at the top). The
 sign-off count of added cells leaves out the TIEHIx1 of each cluster,
 whose only pin is open, and the goals give that count with the reason.
 
-`make signoff` rebuilds everything from a clean checkout and signs off the
-current release, 1.2: the 1.0 tile and top and the 1.1 ECO, which are the
-start databases and whose final DEFs must equal the committed hashes
+`make signoff-1.2` rebuilds everything from a clean checkout and signs off
+release 1.2: the 1.0 tile and top and the 1.1 ECO, which are the start
+databases and whose final DEFs must equal the committed hashes
 (`releases/start_databases.sha256`), then the spare databases, the two 1.2
 configurations (`signoff/rr_tile_spares.toml`,
 `signoff/rr_core_spares.toml`), and the own checks on both 1.2 databases
-(`make spare-own-checks`). Release 1.1 is still built and signed off with
-`make signoff-1.1` and release 1.0 with `make signoff-1.0`, from the same
-layout scripts as before. `make handoff` builds the 1.2 views of both
-levels from the spare databases, and `make handoff-1.1` and `make
-handoff-1.0` those of the earlier releases.
+(`make spare-own-checks`). `make handoff-1.2` builds the 1.2 views of both
+levels from the spare databases.
 
 CI runs the spare stages of both levels and their spare, scan port, tile
 clock and top row checks, with the hash check of the rebuilt start
