@@ -322,7 +322,12 @@ status lines are in ``runs/excerpts/rr_core_stall_signoff.txt`` and
 
 The lock check is not applicable outside the project's folder. The own
 checks on the 1.3 database (``make stall-own-checks``) are given in
-``runs/excerpts/stall_own_checks.txt``. The flat setup across the
+``runs/excerpts/stall_own_checks.txt`` as far as the release run had come
+when this record was written: the top's checks on the 1.3 layout, the
+patch and the top row checks. Its scan shift, layout equivalence and
+rebuilt hashes were still running and are not reported from it; the same
+checks on the same database in the working build passed the scan shift
+through all 32 chains and the five hashes. The flat setup across the
 hierarchy fails at -5.1 ps (section 9), and the project's equivalence
 check of the laid-out netlist gives no answer and fails (section 12).
 
@@ -414,4 +419,5 @@ check of the laid-out netlist gives no answer and fails (section 12).
   by the flow's timer, is +5.6 ps on ``_23551_`` (the table in
   runs/generated), against +17.4 ps in sign-off's own report for the same
   crossing; the two timers were not reconciled.
+- ``make handoff`` of release 1.3 and its read-back were not run.
 - The open items of releases 1.0 to 1.2 stay open as before.

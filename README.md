@@ -95,7 +95,8 @@ signed off with `make signoff-1.2`, release 1.1 with `make signoff-1.1`
 and release 1.0 with `make signoff-1.0`, from the same layout scripts as
 before. `make handoff` builds the 1.3 views of the top with the 1.2 views
 of the tile, and `make handoff-1.2`, `make handoff-1.1` and `make
-handoff-1.0` those of the earlier releases.
+handoff-1.0` those of the earlier releases. The 1.3 hand-off and its
+read-back were not run for this release.
 
 CI runs the 1.3 stages with the patch, top row and rebuilt checks (`make
 stall-ci`), and its sign-off of the sources reads the 1.3 top
