@@ -127,6 +127,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-report", required=True)
     parser.add_argument("--core-report", required=True)
+    parser.add_argument("--tile-name", default="rr_tile", help="name of the tile's sign-off run")
     parser.add_argument("--core-name", default="rr_core", help="name of the core's sign-off run")
     parser.add_argument("--tile-def", required=True)
     parser.add_argument("--core-def", required=True)
@@ -138,7 +139,7 @@ def main():
     args = parser.parse_args()
     tables = Tables()
 
-    tile = read_report(args.tile_report, "rr_tile", args.tile_def)
+    tile = read_report(args.tile_report, args.tile_name, args.tile_def)
     core = read_report(args.core_report, args.core_name, args.core_def)
     limits = tomllib.loads(read_text(args.core_limits, "sign-off limits"))
     estimates = limits.get("power", {}).get("macro_mw")
@@ -150,7 +151,7 @@ def main():
 
     tile_def, core_def = source(args.tile_def), source(args.core_def)
     inputs = [source(args.tile_report), source(args.core_report), tile_def, core_def]
-    runs = f"Figures of the {run_name(tile, 'rr_tile', tile_def)} and the {run_name(core, args.core_name, core_def)}."
+    runs = f"Figures of the {run_name(tile, args.tile_name, tile_def)} and the {run_name(core, args.core_name, core_def)}."
 
     # Power at TT on the workload
     entry = item(core, args.core_report, "power", "total")

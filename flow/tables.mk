@@ -27,6 +27,7 @@ TABLES_CORE_NAME       ?= rr_core
 TABLES_VIEWS_REFERENCE ?=
 TABLES_CORE_VIEWS       = $(TABLES_CORE_LAYOUT)/views
 TABLES_CORE_CHAINS      = $(TABLES_CORE_LAYOUT)/reports/scan_chains.txt
+TABLES_TILE_NAME        = rr_tile
 
 # Release 1.1, the ECO of the routed 1.0 top. The tile is that of 1.0.
 ECO_TABLES_OUT    ?= doc/generated/1v1
@@ -42,7 +43,7 @@ TABLE_LIBERTY = $(PYTHON_EXE) flow/table_liberty.py --slew $(LIBERTY_SLEW_PS) --
 TABLE_SCAN = $(PYTHON_EXE) flow/table_scan.py --core-netlist $(TABLES_CORE_LAYOUT)/final.v \
   $(addprefix --lef ,$(CHECK_LEFS)) --tile-chains $(TILE_SCAN_CHAINS)
 
-TABLE_SIGNOFF = $(PYTHON_EXE) flow/table_signoff.py --tile-report $(TILE_SIGNOFF_REPORT) \
+TABLE_SIGNOFF = $(PYTHON_EXE) flow/table_signoff.py --tile-report $(TILE_SIGNOFF_REPORT) --tile-name $(TABLES_TILE_NAME) \
   --tile-def $(TILE_LAYOUT)/final.def --core-def $(TABLES_CORE_LAYOUT)/final.def \
   --core-name $(TABLES_CORE_NAME) --core-limits signoff/rr_core.limits.toml --ir-limit $(IR_LIMIT_PCT)
 
@@ -93,6 +94,10 @@ $(STALL_TABLES): TABLES_CORE_NAME       = rr_core-stall
 $(STALL_TABLES): TABLES_VIEWS_REFERENCE = --reference-views build/spares/rr_core/layout/views \
                                           --reference-gds build/spares/rr_core/layout/final.gds
 $(STALL_TABLES): TILE_LAYOUT            = build/spares/rr_tile/layout
+$(STALL_TABLES): TILE_SIGNOFF_REPORT    = build/signoff/rr_tile-spares/report.json
+$(STALL_TABLES): TABLES_TILE_NAME       = rr_tile-spares
+# The 1.2 tile keeps the chains of the 1.0 tile: its spare flops join none.
+$(STALL_TABLES): TILE_SCAN_CHAINS       = build/rr_tile/layout/reports/scan_chains.txt
 $(STALL_TABLES): export TABLES_TARGET   = integration-tables-1v3
 
 .PHONY: integration-tables integration-tables-1v1 integration-tables-1v3 integration-tables-bad integration-tables-bad-1v1
