@@ -59,15 +59,11 @@ $(foreach module,$(STALL_PATCH_MODULES),$(eval $(call stall_patch_rule,$(module)
 # ----------------------------------------------------------------------------
 # The reference leaves out scan_out, which the RTL ties low and the chains
 # drive, and the check holds scan_en at 0. The spare flops carry the new
-# registers under their own names, inverted, and no relation between the
-# registers was found from power-up, so both designs start from both resets.
-STALL_EQUIVALENCE_RESET = EQCHECK_RESET="core_rst_n=0 hresetn=0"
-
-# A trial from both resets found no relation between the registers before
-# its search budget ran out (2,318 s of a 3,600 s wall), so the check runs
-# with a 1,200 s wall and its failure is listed, rather than holding the
-# release run for an hour.
-STALL_EQUIVALENCE_WALL_S = 1200
+# registers inverted, under their own names, with each QN net named after
+# its register. The check runs from power-up with the budget of the other
+# layout checks: the same 1.2 job with a 900 s budget ended without an
+# answer, and with 3,600 s it passed in 15 s.
+STALL_EQUIVALENCE_WALL_S = $(EQCHECK_WALL_S)
 STALL_EQUIVALENCE_DIR = $(STALL_DIR)/layout_eqcheck
 STALL_REFERENCE_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                         $(SYNTH_MACRO_LIBS) $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib
@@ -80,7 +76,7 @@ $(STALL_EQUIVALENCE_DIR)/reference.v: $(STALL_SRC)/.applied $(SPARE_TILE_ABSTRAC
 
 $(STALL_EQUIVALENCE_DIR)/eqcheck/pass: $(STALL_LAYOUT)/final.v $(STALL_EQUIVALENCE_DIR)/reference.v \
                                        $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib tools/eqcheck.sh
-	EQCHECK="$(EQCHECK)" $(STALL_EQUIVALENCE_RESET) EQCHECK_NETLIST=$(STALL_LAYOUT)/final.v EQCHECK_REFERENCE=$(STALL_EQUIVALENCE_DIR)/reference.v \
+	EQCHECK="$(EQCHECK)" EQCHECK_NETLIST=$(STALL_LAYOUT)/final.v EQCHECK_REFERENCE=$(STALL_EQUIVALENCE_DIR)/reference.v \
 	  tools/eqcheck.sh $(STALL_EQUIVALENCE_DIR) rr_core "core_clk hclk" "L R SL" $(STALL_EQUIVALENCE_WALL_S) $(THREADS) \
 	  $(SYNTH_MACRO_LIBS) $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib
 
@@ -91,7 +87,7 @@ $(STALL_EQUIVALENCE_DIR)/broken/eqcheck/fail: $(STALL_LAYOUT)/final.v $(STALL_EQ
 	@mkdir -p $(@D)
 	sed "s/^\(    \.D\)(stall_read_data_eco)/\1(net15028)/" $< > $(STALL_EQUIVALENCE_DIR)/broken/final.v
 	! grep -q "\.D(stall_read_data_eco)" $(STALL_EQUIVALENCE_DIR)/broken/final.v
-	! EQCHECK="$(EQCHECK)" $(STALL_EQUIVALENCE_RESET) EQCHECK_NETLIST=$(STALL_EQUIVALENCE_DIR)/broken/final.v \
+	! EQCHECK="$(EQCHECK)" EQCHECK_NETLIST=$(STALL_EQUIVALENCE_DIR)/broken/final.v \
 	  EQCHECK_REFERENCE=$(STALL_EQUIVALENCE_DIR)/reference.v EQCHECK_WORK_NAME=broken/eqcheck \
 	  tools/eqcheck.sh $(STALL_EQUIVALENCE_DIR) rr_core "core_clk hclk" "L R SL" $(EQCHECK_WALL_S) $(THREADS) \
 	  $(SYNTH_MACRO_LIBS) $(SPARE_TILE_ABSTRACT)/rr_tile_slow.lib
