@@ -54,7 +54,7 @@ rr_core-stall,power_mw,237.672
 rr_core-stall,setup_slack_ns,0.006577
 rr_core-stall,synth_cells,45626
 rr_core-stall,timed_endpoints,51104
-rr_core-stall,wire_length_um,679528
+rr_core-stall,wire_length_um,679521
 rr_tile,bench_pass_cycles,1452
 rr_tile,cell_area_um2,4148.99
 rr_tile,core_area_um2,6307.89

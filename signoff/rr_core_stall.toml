@@ -106,11 +106,9 @@ reason = "the scan chains are stitched by location after the first global placem
 
 # The OUT_STALL flag is carried by the spare flop spare_c18_flop0, which
 # keeps its own name in a metal-only ECO and holds the flag inverted (its QN
-# net carries the flag under the RTL's name)
-[[retimed]]
-registers = ["u_host.u_register_block.out_stall_flag"]
-reason    = "the metal-only ECO puts the flag into the spare flop spare_c18_flop0, which keeps its name and holds the complement, with its QN net named after the flag; the check pairs the net by name but not the flop's synchronous set against the RTL's reset, so the read data bit that the flag feeds rests on random runs"
-
+# net carries the flag under the RTL's name). The rtl check proves it and
+# the read data bit that it feeds without a [[retimed]] entry, which the
+# first 1.3 layout, whose flag was cleared by a write of WEIGHT4, needed.
 # Faults of OUT_STALL
 # Each patches the built copy of the 1.3 RTL and must fail the bench.
 [[fault]]
