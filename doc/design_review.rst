@@ -363,9 +363,10 @@ the case, its severity, the fix and the test or run that covers it.
 The back-pressure flag of release 1.3 (OUT_STALL, the interface
 specification, section 2.2) was reviewed against the requirements, the
 routed release 1.2 top and its spare cells before it was built as a
-metal-only change. The five findings below are built into the change. The
-table gives the case, its severity, the fix and the test or run that covers
-it.
+metal-only change. The five findings M1 to M5 below are built into the
+change; M6 was found in the first layout of the change and is fixed in the
+second. The table gives the case, its severity, the fix and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +402,11 @@ it.
      - Stated at the port edge, the rule for a set and a clear together would have the bench expect the wrong value for a stall two edges before a clear. A correct design would fail it, and a design in which the clear wins would pass.
      - The rule is stated at the register edge. A stall at port edge ``m - 2`` sets the flag at edge ``m``, the edge of the clear, and is kept.
      - ``test=out_stall`` (one-cycle stall moved around a clear), fault ``stall_clear_wins``
+   * - M6
+     - high
+     - Found after the first 1.3 layout was signed off, not in the review. The patch's core reset port was bound to net15057, which carries the core reset ORed with a write of WEIGHT4 while idle (that register's load enable). A write of WEIGHT4 then cleared OUT_STALL. The bench never wrote a setting while the flag was set, and sign-off's rtl check left read data bit 21 to random runs, so both passed; the project's equivalence check of the laid-out netlist gave no answer.
+     - The port is bound to net30664, a buffered copy of the reset synchronizer's output beside the flag's cluster. The bench writes every setting, CTRL without START and STATUS without a W1C bit while the flag is set.
+     - ``test=out_stall`` (writes while idle keep the flag), the project's equivalence check of the laid-out netlist, sign-off ``rtl`` (now without random points)
 
 7 Tests of release 1.3
 ======================
@@ -448,6 +454,8 @@ The checks are listed below.
      - After the last clear, four stalls in the last burst with hclk stopped, so that no access and no result write is in flight, must set the flag. DONE must then read with OUT_STALL and SAMPLE_ERR.
    * - clears and resets
      - A write of 1 to bit 8 alone clears SAMPLE_ERR and leaves OUT_STALL. A fabric reset and the next START leave OUT_STALL as well. In the first burst of that run a write with bits 8 and 21 clears both. A core reset while a beat is held, with the flag being set at its first edges, must leave STATUS at 0.
+   * - writes while idle
+     - After the fabric reset, with DONE and OUT_STALL set, every setting (PASSES to WEIGHT5) is written with its own value, CTRL with bit 0 at 0 and STATUS with no W1C bit. STATUS must still read DONE and OUT_STALL (M6). On the first 1.3 netlist this fails with ``after a write of every setting: STATUS 00000002, expected 00200002`` in sign-off's simulation of both netlists.
    * - model
      - The flag's next value at one edge (reset wins, then the set, then the clear), the window of a clear (``m - 4`` and ``m - 3`` removed, ``m - 2`` to ``m`` kept), and the register through two runs of ``fullscale``, the W1C writes and a core reset that keeps the memories.
 
@@ -495,6 +503,12 @@ check. Of START and fabric reset, only START was made a fault. A fabric
 reset that clears the flag fails the read after the fabric reset in
 ``test=out_stall``, which ``stall_no_core_reset`` also fails, since its flag
 is reset by the synchronized fabric reset.
+
+A bound net of the metal-only patch that differs from its named function
+only under conditions that no test makes would pass the bench at gate
+level, as M6 did until the writes while idle were added. The project's
+equivalence check of the laid-out netlist against the 1.3 RTL covers every
+binding, and it must pass before a layout of the change is released.
 
 M1 and M4 concern the clock and scan enable of the spare flops in the
 layout, which RTL simulation cannot see. The stalls with hclk stopped show

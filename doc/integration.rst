@@ -715,6 +715,22 @@ release 1.2. The LEF and both SDCs of the top equal those of release 1.2, so
 the block is placed, connected and constrained as before. The GDS, the
 netlist, the Liberty views and the SPEFs must be taken again.
 
+The tables of section 10 for release 1.3 are made into
+``doc/generated/1v3`` with ``make integration-tables-1v3``, from the 1.3
+layout and own checks under ``build/stall``, the 1.3 top's sign-off report
+(``build/signoff/rr_core-stall/report.json``) and the 1.2 tile's
+(``build/signoff/rr_tile-spares/report.json``). The 1.2 tile keeps the
+scan chains of the 1.0 tile, since its spare flops join none. The power,
+drop, clock and view tables of release 1.3 are:
+
+.. include:: generated/1v3/power.rst
+
+.. include:: generated/1v3/ir_drop.rst
+
+.. include:: generated/1v3/clock_insertion.rst
+
+.. include:: generated/1v3/views.rst
+
 Appendix A Pin list
 ===================
 

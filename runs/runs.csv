@@ -40,3 +40,5 @@ spare_route,rr_core,,,,,0,,,0b56963
 spare_final,rr_core,3.7,0.0,10.2,,0,105051.6,45094,0b56963
 stall_route,rr_core,,,,,0,,,fae5524
 stall_final,rr_core,-5.1,-5.1,10.2,,0,105051.6,45094,fae5524
+stall_route,rr_core,,,,,0,,,9e9478d
+stall_final,rr_core,-5.1,-5.1,10.2,,0,105051.6,45094,9e9478d

@@ -60,9 +60,10 @@ standing in for the spare scan flop (``make stall-patch``):
 - ``rr_out_stall_read_eco``: the read term, one AO21x1.
 
 Their ports are bound to nets of the routed 1.2 top by
-``flow/rr_core/stall_rules.toml``. Each bound net was found by simulating
-the 1.2 netlist's cones and carries exactly the function named there,
-which the equivalence checks of section 8 prove:
+``flow/rr_core/stall_rules.toml``. Each bound net was chosen by simulating
+the 1.2 netlist's cones. The project's equivalence check of the laid-out
+netlist (section 8) proves that each carries the function named; in the
+first 1.3 layout the reset's did not (section 11):
 
 ====================  ================  =========================================
 Port                  Net               Function
@@ -70,7 +71,9 @@ Port                  Net               Function
 stall                 net18355          complement of port_accept (a buffered
                                         copy with three loads, not the out_ready
                                         port net)
-core_reset            net15057          synchronized core reset, active high
+core_reset            net30664          synchronized core reset, active high (a
+                                        buffered copy of the synchronizer's
+                                        output, 8 um from c18)
 register_write        _20180_           access cycle, write, no memory window
 status_index_low      net13868          register index bits 3:2 equal to 2'b10
 status_index_high     _23551_           register index bits 5:4 equal to 2'b00
@@ -103,7 +106,7 @@ spare_c28_buf       repeater        first of two on ``output_stall_relay``
 spare_c22_buf       repeater        second
 spare_c18_flop0     flag            D from spare_c18_aoi22, QN
                                     ``u_host.u_register_block.out_stall_flag``
-spare_c18_inv0      INVx1           A net15057 (reset, made active low)
+spare_c18_inv0      INVx1           A net30664 (reset, made active low)
 spare_c18_inv1      INVx1           A the flag
 spare_c18_nor1      NOR2x1          reset and the flag's complement
 spare_c18_nand0     NAND2x1         _20180_, net13868
@@ -156,7 +159,7 @@ free of its case analysis, both on the flow's extraction (stages 1 and 3).
 =================  ==========================  =====  ===========  ===========
 Flop               Clock leaf                  Sinks  Arrival 1.2  Arrival 1.3
 =================  ==========================  =====  ===========  ===========
-spare_c18_flop0    clknet_leaf_129_core_clk    20     560.9 ps     561.5 ps
+spare_c18_flop0    clknet_leaf_129_core_clk    20     560.9 ps     561.4 ps
 spare_c34_flop0    clknet_leaf_263_core_clk    19     567.7 ps     568.2 ps
 spare_c35_flop0    clknet_leaf_223_core_clk    18     558.3 ps     558.7 ps
 =================  ==========================  =====  ===========  ===========
@@ -202,16 +205,16 @@ stall-record`` (``flow/mask_changes.py``) on the 1.2 and 1.3 DEFs:
 =====  =====  =======  ====
 Layer  Added  Removed  Nets
 =====  =====  =======  ====
-M2     261    179      51
-M3     302    176      52
-M4     225    102      39
-M5     101    100      27
+M2     262    179      51
+M3     303    177      52
+M4     223    102      39
+M5     100    100      26
 M6     0      43       12
 M7     0      20       7
 V1     81     65       39
 V2     312    178      51
 V3     209    107      39
-V4     196    55       27
+V4     194    55       26
 V5     0      45       12
 V6     0      39       7
 =====  =====  =======  ====
@@ -254,19 +257,22 @@ slack is given in section 9.
 Sign-off's equivalence check compares the final netlist with the patched
 netlist before routing (``stall_1_patch.v``), since the spare flops keep
 their own names, and its rtl check compares the final netlist with the 1.3
-RTL. With the flag under ``[[retimed]]``, rtl pairs the stall register and
-the relay by their named output nets and proves every compare point but
-one: the next state of read data bit 21, which the flag feeds, rests on
-64 random runs of 20,000 cycles. The bench passes on the RTL and at gate
-level on both netlists, and the seven faults of OUT_STALL each fail it.
-The project's equivalence check of the laid-out netlist with the 1.3 RTL
-found no relation between the registers in any of its trials, and fails
-(section 12).
+RTL. The rtl check pairs the three registers by their named QN nets and
+proves every compare point, read data bit 21 included; the first layout
+needed the flag under ``[[retimed]]`` and left that bit to random runs
+(section 11), and the entry is gone. The bench passes on the RTL and at
+gate level on both netlists, and the seven faults of OUT_STALL each fail
+it. The project's equivalence check of the laid-out netlist with the 1.3
+RTL (``make stall-own-checks``) passes from power-up, and fails on a copy
+whose read term takes the read data input of bit 20 in place of that of
+bit 21.
 
 9 Timing
 ========
 
-Sign-off figures before (1.2) and after (1.3), setup at SS and hold at FF:
+Sign-off figures before (1.2) and after (1.3), setup at SS and hold at FF,
+from the release run of section 10 (the same as the partial run with
+``--record`` on the same DEF):
 
 =================================  ===============  ===============
 Figure                             rr_core 1.2      rr_core 1.3
@@ -281,11 +287,15 @@ Read data bit 21, hclk crossing    +194.5 ps        +130.3 ps
 CLIPPED count, hclk crossing       +45.6 ps         +17.4 ps
 Stall register D (from out_ready)                   +61.7 ps
 Relay D (first half)                                +144.9 ps
-Flag D (second half and clear)                      +90.4 ps
+Flag D (second half and clear)                      +236.5 ps
 Power at TT                        237.66 mW        237.67 mW
 =================================  ===============  ===============
 
-The read data bit lost 58 ps to the AO21 and its detour from c18, about
+The flag's D had +90.4 ps in the first layout, whose reset came through
+WEIGHT4's load enable from the held request registers; from the reset
+synchronizer's buffered copy its least setup slack is +236.5 ps, from the
+register block's access state. The read data bit lost 58 ps to the AO21
+and its detour from c18, about
 the 60 ps that the choice of the bit allowed for. The out_ready path did
 not take the stall's load (its port net is untouched, and net18355 is a
 buffered copy), and gained 1.2 ps. The least shift setup is now the CLIPPED
@@ -300,36 +310,48 @@ hierarchy stay at 607.2 and 74.9 ps at SS, and the IR sum at 2.37%.
 ===========
 
 The release run, ``make signoff RELEASE=1`` from a clean checkout of
-commit fae5524 with an empty build folder, rebuilt the 1.0 tile and top,
+commit 6daff8b with an empty build folder, rebuilt the 1.0 tile and top,
 the 1.1 ECO and the 1.2 tile and top byte for byte
 (``releases/release_1v3_starts.sha256``) and built the 1.3 database
-(final DEF 315558f94646). Before the top's run began, the checkout was
-fast-forwarded to commit 1c22185, which adds the 1.3 figures of
-``runs/signoff.csv`` (written by a partial run with ``--record`` on the
-same database) and the 1,200 s wall of the layout equivalence check. The
-status lines are in ``runs/excerpts/rr_core_stall_signoff.txt`` and
+(final DEF 350d5d8912be, as in the working build). Before the top's run
+began, the checkout was fast-forwarded to commit 9edcf88, which adds the
+1.3 figures of ``runs/signoff.csv`` (written by a partial run with
+``--record`` on the same DEF; only the wire length changed) and takes the
+flag off ``[[retimed]]``. The run's make was held between the tile's and
+the top's sign-off for that, so its total of 8,699 s includes about 33
+minutes of waiting. The status lines are in
+``runs/excerpts/rr_core_stall_signoff.txt`` and
 ``runs/excerpts/rr_tile_spares_signoff_1v3.txt``:
 
 ::
 
   SIGNOFF PASS rr_tile-spares: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
-  PASS  frozen       11 of 11 items passed, 389 s
-  PASS  rtl          7 of 7 items passed, 1173 s
-          note: not a full proof: 1 of 36546 compare points rest on 20000 random cycles (u_host.u_register_block.response_read_data[21])
+  PASS  rtl          6 of 6 items passed, 394 s
+  PASS  frozen       11 of 11 items passed, 371 s
   PASS  goals        7 of 7 items passed, 0 s
-  PASS  faults       7 of 7 items passed, 364 s
+  PASS  faults       7 of 7 items passed, 346 s
   SIGNOFF PASS rr_core-stall: 31 passed; not applicable: lock, antenna, rebuilt
 
-The lock check is not applicable outside the project's folder. The own
-checks on the 1.3 database (``make stall-own-checks``) are given in
-``runs/excerpts/stall_own_checks.txt`` as far as the release run had come
-when this record was written: the top's checks on the 1.3 layout, the
-patch and the top row checks. Its scan shift, layout equivalence and
-rebuilt hashes were still running and are not reported from it; the same
-checks on the same database in the working build passed the scan shift
-through all 32 chains and the five hashes. The flat setup across the
-hierarchy fails at -5.1 ps (section 9), and the project's equivalence
-check of the laid-out netlist gives no answer and fails (section 12).
+The lock check is not applicable outside the project's folder. The bench
+took 36.2 s of simulation in all, under the 40 s target. The own checks on
+the 1.3 database (``make stall-own-checks``, in
+``runs/excerpts/stall_own_checks.txt``) all ran: the patch, top row, scan
+shift (all 32 chains, 24, 26 and 29 one flop longer), equivalence of the
+laid-out netlist and rebuilt hashes pass, each with its broken input
+failing, and so do the top's checks on the 1.3 layout but one: the flat
+setup across the hierarchy, at -5.1 ps (section 9). The release run
+therefore ended with make's error from the own checks, after both
+SIGNOFF PASS lines.
+
+``make handoff`` in the same checkout, at commit 9edcf88, wrote the 1.3
+views of the top and the 1.2 views of the tile and read each back in a
+fresh session: 54 PASS lines and no FAIL
+(``runs/excerpts/stall_handoff_1v3.txt``). ``make integration-tables-1v3``
+made the tables of the integration notes, section 14.4, from that run.
+
+The first release run of 1.3, from commit fae5524 on the first layout
+(final DEF 315558f94646), also gave SIGNOFF PASS for both configurations;
+that layout is withdrawn (section 11).
 
 11 Attempts that failed
 =======================
@@ -371,15 +393,37 @@ check of the laid-out netlist gives no answer and fails (section 12).
   itself. With the QN nets named after the registers, rtl took each net as
   the register and found the complement. With the registers kept inverted
   and the QN nets named, rtl pairs all three, and still finds the flag's
-  next state different, where the flop has a synchronous set in place of
-  the RTL's reset. The configuration now takes the patched netlist before
-  routing as the equivalence reference and lists the flag under
-  ``[[retimed]]`` (section 8).
-- The project's equivalence check of the laid-out netlist from power-up
-  ended with no answer twice (no relation between the registers found).
-  From core and fabric reset it ended with no answer again, its search
-  budget spent after 2,318 s. It runs from both resets with a 1,200 s wall
-  and is listed as failed (section 12).
+  next state different. That difference was real (the next item): the
+  flag's clear took a load enable in place of the reset. The configuration
+  took the patched netlist before routing as the equivalence reference and
+  listed the flag under ``[[retimed]]``, which hid it; on the corrected
+  layout rtl proves the flag without that entry (section 8).
+- The first 1.3 layout (final DEF 315558f94646) bound the patch's core
+  reset to net15057, which carries the core reset ORed with a write of
+  WEIGHT4 while the core is idle: it is WEIGHT4's load enable, an AO32 of
+  the held address, the register write and BUSY with the buffered reset.
+  A write of WEIGHT4 therefore cleared OUT_STALL. That layout passed the
+  first release run under the release bars: the bench never wrote a
+  setting while the flag was set, the seven faults are faults of the RTL,
+  and sign-off's rtl check left read data bit 21 to 64 random runs. The
+  project's equivalence check of the laid-out netlist gave no answer from
+  power-up or from both resets (no relation between the registers found,
+  its budget spent after 2,318 s in the longest trial), and was listed as
+  failed. Following that check's diagnosis ("runs made paired registers
+  differ"), the same netlist with the read term cut out passed against the
+  1.2 RTL in 22 s, which put the difference in the flag's cone; the cone of
+  net15057 showed the load enable. Rebound to net30664, a buffered copy of
+  the reset synchronizer's output 8 um from c18, the netlist passed in
+  13 s from power-up. The bench now writes every setting, CTRL without
+  START and STATUS without a W1C bit while the flag is set, and sign-off's
+  simulation of both netlists of the first layout fails it with three
+  errors (``after a write of every setting: STATUS 00000002, expected
+  00200002``); the RTL passes it. The second layout changes only the two
+  pins on the reset (spare_c18_inv0 A and spare_c18_nor1 A).
+- Renaming the used spare flops after the RTL registers, and keeping them
+  in true polarity with an inverter pair on a copy of the first layout's
+  netlist, did not let the equivalence checker answer either: the
+  difference was real.
 - The bench patch was first made against an older build of the 1.1
   copies, and three of its hunks did not apply from a clean checkout. It
   was rebased on the committed 1.1 bench, and both runs pass.
@@ -394,18 +438,12 @@ check of the laid-out netlist gives no answer and fails (section 12).
 12 Open items
 =============
 
-- The project's equivalence check of the laid-out netlist with the 1.3 RTL
-  gives no answer: from power-up and from both resets the checker found no
-  relation between the registers, where the spare flops carry the new
-  registers inverted under their own names. It runs with a 1,200 s wall
-  and fails. Sign-off's rtl check proves every other compare point and
-  leaves read data bit 21 to random runs, and the bench at gate level and
-  the faults cover the flag's function.
 - The flat setup across the hierarchy fails at -5.1 ps on the CLIPPED
   count's crossing path, which lost about 28 ps to the clear's decode
   loads. Sign-off reads it at +17.4 ps, the top's least shift setup slack.
-  Three attempts did not restore the flow's margin (section 11), and no
-  other net carries that decode.
+  Three attempts did not restore the flow's margin (section 11); c18 is
+  the nearest cluster to the decode's driver, 23 um away, so no spare can
+  take that load nearer, and no other net carries that decode.
 - The router moved 11 held-free nets beside the used spares, each named in
   the changed nets' table with its slack.
 - M6 and M7 change by removed shapes of rerouted nets, so the masks of M2
@@ -413,11 +451,10 @@ check of the laid-out netlist gives no answer and fails (section 12).
   upper-layer wiring.
 - The bench checks the clear's edge exactly but not a read's capture edge
   (design review, section 7.4).
-- CI's own time for release 1.3 is not yet on record, and no local CI run
-  was made of this release.
+- The bench and sign-off passed a patch with a wrongly bound net (M6); only
+  the equivalence check of the laid-out netlist covers every binding.
 - The least setup slack among the changed nets on sign-off's extraction,
   by the flow's timer, is +5.6 ps on ``_23551_`` (the table in
   runs/generated), against +17.4 ps in sign-off's own report for the same
   crossing; the two timers were not reconciled.
-- ``make handoff`` of release 1.3 and its read-back were not run.
 - The open items of releases 1.0 to 1.2 stay open as before.

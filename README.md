@@ -29,38 +29,53 @@ masters and mapped onto the nearest clusters by `flow/stall_map.py`, and
 only the nets whose pins changed are routed, on M2 to M5, with every other
 net held. The tile is that of release 1.2. `make stall` builds the 1.3
 database. The record is "Release 1.3 OUT_STALL, metal-only ECO"
-([runs/stall_1v3.rst](runs/stall_1v3.rst)), the review findings M1 to M5
+([runs/stall_1v3.rst](runs/stall_1v3.rst)), the review findings M1 to M6
 are section 6 of the design review table, and the used spares, the
 lengthened scan chains and the clock leaves are in section 14 of the
 integration notes.
 
+The first 1.3 layout (final DEF 315558f94646) had a functional fault and
+is withdrawn: the flag's clear took WEIGHT4's load enable (the core reset,
+or a write of WEIGHT4 while idle) in place of the core reset, so that a
+write of WEIGHT4 cleared OUT_STALL. It passed a release run, because the
+bench wrote no setting while the flag was set and sign-off's `rtl` check
+left the flag's read bit to random runs; the project's equivalence check
+of the laid-out netlist gave no answer on it. The patch's reset is now
+bound to a buffered copy of the reset synchronizer's output, the bench
+writes every setting with the flag set (and fails on the first layout's
+netlist), the equivalence check of the laid-out netlist passes, and
+sign-off's `rtl` check proves the flag without a `[[retimed]]` entry
+(design review, M6; record, section 11).
+
 <img src="doc/images/rr_core_stall.png" alt="OUT_STALL patch wiring on the top" width="360">
 
 The release run, `make signoff RELEASE=1` from a clean checkout of commit
-fae5524 with an empty build folder, rebuilt the 1.0 tile, the 1.0 top,
+6daff8b with an empty build folder, rebuilt the 1.0 tile, the 1.0 top,
 the 1.1 ECO, the 1.2 tile and the 1.2 top byte for byte (final DEFs
 510f29b51a35, 1f9efb1027e7, f4ca620e5bca, a56507e3c974 and 685fa470b30f,
-the committed hashes), built the 1.3 database (final DEF 315558f94646, as
+the committed hashes), built the 1.3 database (final DEF 350d5d8912be, as
 in the working build) and ran the sign-off command with its release bars:
 **SIGNOFF PASS** for the 1.2 tile configuration (28 checks) and **SIGNOFF
 PASS** for the 1.3 top configuration (31 checks), with its frozen table
 (11 of 11), every goal and all seven faults met. Before the top's run
-began, the checkout was fast-forwarded to commit 1c22185, which adds only
-the 1.3 figures of `runs/signoff.csv` and the shorter wall of the layout
-equivalence check. The lock check is not applicable outside the project's
-folder. Its status lines are in [runs/excerpts](runs/excerpts)
-(`rr_core_stall_signoff.txt`, `rr_tile_spares_signoff_1v3.txt`,
-`stall_own_checks.txt`).
+began, the checkout was fast-forwarded to commit 9edcf88, which adds only
+the 1.3 figures of `runs/signoff.csv` and takes the flag off
+`[[retimed]]`. The lock check is not applicable outside the project's
+folder. The own checks then ran in full on the same database: the patch,
+top rows, the scan shift through all 32 chains, the equivalence of the
+laid-out netlist with the 1.3 RTL and the rebuilt hashes pass, and so do
+the top's checks but the flat setup. The status lines are in
+[runs/excerpts](runs/excerpts) (`rr_core_stall_signoff.txt`,
+`rr_tile_spares_signoff_1v3.txt`, `stall_own_checks.txt`,
+`stall_handoff_1v3.txt`).
 
-Two targets of the own checks are missed. The flat setup across the
-hierarchy on the flow's timer reads -5.1 ps on the CLIPPED count's
-crossing path into the register block, which the clear's decode loads
-slowed by about 28 ps; sign-off's timing reads that path at +17.4 ps, and
-no attempt has restored the flow's margin. The equivalence checker gives no
-answer on the laid-out netlist against the 1.3 RTL, where the spare flops
-carry the new registers inverted under their own names; sign-off's `rtl`
-check proves all but one compare point and leaves read data bit 21, which
-the flag feeds, to random runs. Both stay open in `signoff/pending`.
+The flat setup across the hierarchy, an own check on the flow's timer,
+reads -5.1 ps on the CLIPPED count's crossing path into the register block,
+which the clear's decode loads slowed by about 28 ps; sign-off's timing
+reads that path at +17.4 ps. Three attempts did not restore the flow's
+margin, and c18, the flag's cluster, is already the nearest to the decode's
+driver (23 um), so no spare can shorten that load. It stays open in
+`signoff/pending`.
 
 | Target | Limit | rr_core, 1.2 | rr_core, 1.3 | Source |
 |---|---|---|---|---|
@@ -75,14 +90,17 @@ the flag feeds, to random runs. Both stay open in `signoff/pending`.
 | Flat setup and hold across the hierarchy, SS and FF | >= 0 | +7.7 ps setup, +10.0 ps hold | **-5.1 ps setup (missed)**, +10.0 ps hold | make stall-own-checks |
 | Clock insertion and skew | 650 ps, 120 ps | 607.2 ps, 74.9 ps | 607.2 ps, 74.9 ps | make stall-own-checks |
 | Utilization, routed | 62%, within one point | 61.6% | 61.6% | sign-off `placement` |
-| Static IR drop | 2.5% top, 3% in all | 1.94% | 1.94% | sign-off `ir` |
+| Static IR drop | 2.5% top, 3% in all | 1.94% | 1.94% (2.37% with the tile) | sign-off `ir`, make stall-own-checks |
 | Slew and the other electrical limits | both modes | pass | 13 of 13 pass | sign-off `electrical` |
 | DRC, LVS, router violations | 0 | pass, pass, 0 | pass, pass, 0 | sign-off `drc`, `lvs`, `routing` |
-| Equivalence | proved | sign-off `equiv`, `rtl`; own check passes | sign-off `equiv` (against the patched netlist) and `rtl` pass, `rtl` with read data bit 21 on random runs; the own check gives no answer and fails | sign-off, make stall-own-checks |
+| Equivalence | proved | sign-off `equiv`, `rtl`; own check passes | sign-off `equiv` (against the patched netlist) and `rtl` (every point proved) pass; own check passes | sign-off, make stall-own-checks |
 | Scan shift through every chain | pass | 32 chains | 32 chains, 24, 26 and 29 one longer | make stall-own-checks |
 | Faults of OUT_STALL | each fails the bench | | 7 of 7 | sign-off `faults` |
-| Bench time, all runs | 40 s | 35.8 s | 35.7 s | sign-off `bench`, figure rtl_simulation_s |
+| Bench time, all runs | 40 s | 35.8 s | 36.2 s | sign-off `bench`, figure rtl_simulation_s |
 | Sign-off verdict, release bars | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS**, 31 checks (tile 1.2: **SIGNOFF PASS**, 28) | `signoff run --release` |
+
+Figures of the 1.3 column are from the release run above (commit 9edcf88
+for the top's sign-off and the own checks).
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
 current release, 1.3: the 1.0 tile and top, the 1.1 ECO and the 1.2 tile
@@ -94,17 +112,21 @@ configuration (`signoff/rr_core_stall.toml`) and the own checks on the
 signed off with `make signoff-1.2`, release 1.1 with `make signoff-1.1`
 and release 1.0 with `make signoff-1.0`, from the same layout scripts as
 before. `make handoff` builds the 1.3 views of the top with the 1.2 views
-of the tile, and `make handoff-1.2`, `make handoff-1.1` and `make
-handoff-1.0` those of the earlier releases. The 1.3 hand-off and its
-read-back were not run for this release.
+of the tile and reads them back, and `make handoff-1.2`, `make
+handoff-1.1` and `make handoff-1.0` those of the earlier releases.
+The 1.3 hand-off was run in the release run's checkout at commit 9edcf88:
+every view read back, 54 PASS lines and no FAIL.
 
 CI runs the 1.3 stages with the patch, top row and rebuilt checks (`make
 stall-ci`), and its sign-off of the sources reads the 1.3 top
 configuration. GDS, views, scan shift, equivalence and sign-off of the 1.3
-database are left to `make signoff`. The 1.3 stages took 3 to 5 minutes
-on this machine, beside CI's 1,761 s for release 1.2. CI's own time for
-release 1.3 is not yet on record, and no local CI run was made of this
-release.
+database are left to `make signoff`. CI took 1,827 s for commit b79f96e,
+the first 1.3 layout, beside 1,761 s for release 1.2. A local run of `.ci/run` from a
+clean clone of commit 9edcf88 with an empty HOME passed in 1,651 s
+(`make test` 6 passed, 0 failed; gate PASS), beside the release run's
+sign-off, whose last minutes it shared the machine with; an earlier local
+run of commit bbd305c stopped after 1,679 s when the disk filled. CI's own
+time for the corrected 1.3 is not yet on record.
 
 ## Release 1.2
 
