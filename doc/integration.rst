@@ -257,10 +257,10 @@ budget of section 6.1.
 At power-up both resets are asserted together. Each must be held low for at
 least 8 cycles of core_clk and 8 cycles of hclk. Because the effect of each
 reset alone is defined, they can be released in either order. After
-core_rst_n rises, an AHB access that is not IDLE or BUSY
-gets ERROR until the third hclk edge, ``mask_ready`` and ``out_valid`` stay
-0 until at least the third core_clk edge, and the settings hold their reset
-values. The kernel grid and the weight map are not cleared by either reset.
+core_rst_n rises, AHB accesses get ERROR for the window given in the
+Daroca-RR interface specification, section 6.1, ``mask_ready`` and
+``out_valid`` stay 0 until at least the third core_clk edge, and the
+settings hold their reset values. The kernel grid and the weight map are not cleared by either reset.
 
 A reset of one domain alone is allowed. A core reset alone stops a run,
 empties both mask buffers and both result slots, and drops the rest of a

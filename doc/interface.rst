@@ -45,7 +45,8 @@ scan_out         out    32                scan chain outputs
 
 A beat on ``mask_*`` or ``out_*`` is transferred in a cycle in which valid and
 ready are both 1. ``out_valid``, ``out_last`` and ``out_data`` do not change
-while ``out_valid`` is 1 and ``out_ready`` is 0.
+while ``out_valid`` is 1 and ``out_ready`` is 0. The mask source may withdraw
+or change a beat that has not been accepted.
 
 Scan chains 0 to 23 are the tiles' chains (tile ``t``, chain ``h`` on port
 ``2t + h``). Chains 24 to 29 are the top's core_clk chains and 30 and 31 its
@@ -75,8 +76,8 @@ cycle of an OKAY read and 0 otherwise. ``hreadyout`` is 1 while the slave is
 idle.
 
 An access is carried out in core_clk over the four-phase handshake. The
-slave raises its request at the hclk edge after the one that takes the
-transfer (edge T1), once the acknowledge of an earlier access has fallen.
+slave raises its request at edge T1, the hclk edge after the one that takes
+the transfer, once the acknowledge of an earlier access has fallen.
 The request is synchronized in two core_clk stages, the register block
 enters its access state at the third core_clk edge after T1, and a register
 write is carried out at the fourth (edge ``m``). A register read captures its
@@ -123,7 +124,9 @@ effect. Reads are allowed at any time.
 BUSY is 1 from the START write until the last beat of the run's last burst
 has been accepted. DONE is set at that point and cleared by the next START.
 SAMPLE_ERR is set when a weight-map entry with ``s`` = 15 is used, and
-cleared by writing 1 to bit 8 of STATUS, which is allowed at any time.
+cleared by writing 1 to bit 8 of STATUS, which is allowed at any time. It is
+set before the pass that uses the entry starts, and a set wins over a clear
+at the same edge.
 
 CLIPPED exists from release 1.1; in release 1.0 offset 0x000C is reserved as
 stated below. Bits 14:0 count the intensities of the current or last run that
@@ -231,6 +234,10 @@ scan_in        in     2      scan chain inputs
 scan_out       out    2      scan chain outputs
 =============  =====  =====  ==========================================================
 
+The tile is in reset from the cycle after rst_n is first 0 at the pins to the
+first cycle in which it is 1 again, and ignores its inputs in those cycles. A
+result can still leave in the first two cycles with rst_n at 0.
+
 The marks ``tap_pass``, ``tap_first`` and ``tap_last`` and the fields are read
 only when ``tap_valid`` is 1. Within a pass the taps arrive on consecutive
 cycles with ``tap_valid`` at 1, in the order of the Daroca-RR specification,
@@ -239,7 +246,8 @@ section 3.1.
 4.1 Parameters
 --------------
 
-Parameter writes set the values below.
+Parameter writes set the values below. Bits of par_data above the field
+are ignored.
 
 ===========  ==========  =================================================
 par_addr     par_data    Value
@@ -253,8 +261,13 @@ par_addr     par_data    Value
 
 Lane values and the active-lane count written before a tap with ``tap_pass``
 apply to the pass that this tap starts, and writes after it apply to the
-next pass. Kernel weights and the output shift apply at once and are written
-only while no pass is in the tile. Writes to other addresses are ignored.
+next pass. A lane value or the active-lane count holds for later passes
+until it is written again. Kernel weights and the output shift apply at once
+and are written only while no pass is in the tile. A pass is in the tile
+from the cycle of its tap_pass at the pins through the cycle of its last
+result. Writes to other addresses are ignored. A tile reset clears the
+active-lane count and keeps the register file, the lane values, the kernel
+weights and the output shift.
 
 4.2 Register file
 -----------------
@@ -298,6 +311,7 @@ CLIPPED write                            ERROR, no effect (release 1.1)
 START and a full-scale strobe together   cannot meet: START is taken only while
                                          BUSY is 0, after the run's last beat
                                          has been counted (release 1.1)
+SAMPLE_ERR set and clear at one edge     the bit stays set
 OUT_STALL set and clear at one edge      the bit stays set (release 1.3)
 OUT_STALL clear at edge ``m`` and a      the stall is kept for ``n >= m - 2`` and
 stall at port edge ``n``                 removed for ``n <= m - 3`` (release 1.3)
@@ -322,8 +336,12 @@ clears CLIPPED, and from release 1.3 OUT_STALL. The memories keep their
 contents. The hclk side keeps running. From the third core_clk edge after
 core_rst_n falls until at least the third edge after it rises,
 ``mask_ready`` and ``out_valid`` are 0, since both come straight from
-registers that the synchronized reset clears. From two hclk edges after core_rst_n falls until three
-edges after it rises, every AHB access except IDLE and BUSY gets ERROR.
+registers that the synchronized reset clears. Every access other than IDLE
+and BUSY that is taken at an hclk edge after core_rst_n falls, up to the
+second edge after it rises, gets ERROR. Accesses taken from the third edge
+after the rise are carried out. An hclk edge within a few tens of
+picoseconds of a change of core_rst_n may or may not count as the first
+after it.
 
 After a core reset the core is idle. The next run accepts mask beats only
 from the next ``mask_first``, so the rest of a strip that was being sent is
@@ -343,9 +361,9 @@ in the first hclk cycle after hresetn rises is taken and carried out.
 ----------------------
 
 An access whose address phase was taken before core_rst_n fell ends within
-16 hclk cycles with OKAY or ERROR. A write in flight can take effect with
-either response. Either reset clears the handshake state of both sides of the
-CDC.
+16 hclk cycles after core_rst_n falls with OKAY or ERROR. A write in flight
+can take effect with either response. Either reset clears the handshake
+state of both sides of the CDC.
 
 6.4 Minimum lengths
 -------------------

@@ -344,7 +344,8 @@ core_clk   render logic, memories, tiles    740.7 ps   25 ps setup, 10 ps hold
 hclk       AHB-Lite side, asynchronous      2.0 ns     60 ps setup, 10 ps hold
 =========  ===============================  =========  ======================
 
-Both clocks run at 100 MHz in scan shift. The slow corner is SS, 0.63 V,
+Each clock may run at any frequency up to its rated one, at any ratio and
+phase to the other. Both clocks run at 100 MHz in scan shift. The slow corner is SS, 0.63 V,
 100 C, with 5% on-chip variation early and late on cells and nets. Hold is
 also met at FF.
 

@@ -17,6 +17,9 @@ integration-tables` makes from the current layouts and sign-off reports.
 
 ## Release 1.3
 
+Release 1.3 is not signed off: the flat setup across the hierarchy misses
+by 5.1 ps (signoff/pending).
+
 Release 1.3 adds the STATUS bit OUT_STALL (bit 21, W1C), which tells the
 image computer whether the output port was held off during a run
 (interface specification, section 2.2). It is the first fix made in metal
