@@ -137,13 +137,16 @@ CI_OUT = $(BUILD)/ci
 
 .PHONY: ci-signoff-sources ci-flow ci-floorplan ci-early signoff
 # The sources of the current release: the patched copies of release 1.3 at
-# the top, and the tile, which release 1.3 keeps from 1.2. The mutants of
-# the top's bench are left to make signoff, to keep CI near half an hour
-# with the spare and ECO stages.
+# the top, and the tile, which release 1.3 keeps from 1.2. CI runs this
+# beside the flow, so its cores are fixed.
+CI_SIGNOFF_JOBS = 6
+
 ci-signoff-sources:
 	$(MAKE) stall-sources
-	signoff run signoff/rr_core_stall.toml --only lock,design,bench,coverage --out $(CI_OUT)/rr_core_stall_sources
-	signoff run signoff/rr_tile_spares.toml --only lock,design,bench --out $(CI_OUT)/rr_tile_spares_sources
+	signoff run signoff/rr_core_stall.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
+	  --out $(CI_OUT)/rr_core_stall_sources
+	signoff run signoff/rr_tile_spares.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
+	  --out $(CI_OUT)/rr_tile_spares_sources
 
 # The flow at full size through routing at both levels, the ECO of release
 # 1.1 to its final database, the spare stages of release 1.2 with their
@@ -164,7 +167,41 @@ ci-flow:
 	$(MAKE) tile-scan core-scan scan-ports
 	$(MAKE) ci-floorplan
 	$(MAKE) ci-early
-	python3 flow/check_gate.py rr_tile rr_core
+	$(MAKE) ci-gate
+
+# The gate holds the final slack and router markers of every database that
+# CI routes to the open items. Three copies of the 1.3 top's reports must
+# fail it: one with a router marker added, one with a negative hold slack,
+# and one with its listed setup miss made worse.
+GATE_LAYOUTS = rr_tile rr_core rr_core-eco rr_tile-spares rr_core-spares rr_core-stall
+GATE_BROKEN  = $(BUILD)/gate_broken
+GATE_COPIES  = marker hold setup
+GATE_MARKER  = violation type: Short\n\tsrcs: net1 net2\n\tbbox = ( 10.0, 10.0 ) - ( 10.1, 10.1 ) on Layer M3\n
+
+.PHONY: ci-gate
+ci-gate:
+	python3 flow/check_gate.py $(GATE_LAYOUTS)
+	rm -rf $(GATE_BROKEN)
+	for copy in $(GATE_COPIES); do \
+	  mkdir -p $(GATE_BROKEN)/$$copy/stall/layout/reports; \
+	  cp $(STALL_LAYOUT)/reports/final_figures.txt $(STALL_LAYOUT)/reports/stall_2_check.rpt \
+	    $(GATE_BROKEN)/$$copy/stall/layout/reports/; \
+	done
+	printf '$(GATE_MARKER)' >> $(GATE_BROKEN)/marker/stall/layout/reports/stall_2_check.rpt
+	sed -i 's/^hold_fast_ps .*/hold_fast_ps -1.0/' $(GATE_BROKEN)/hold/stall/layout/reports/final_figures.txt
+	sed -i 's/^setup_slow_ps .*/setup_slow_ps -6.0/' $(GATE_BROKEN)/setup/stall/layout/reports/final_figures.txt
+	for copy in $(GATE_COPIES); do \
+	  ! python3 flow/check_gate.py --build $(GATE_BROKEN)/$$copy rr_core-stall > $(GATE_BROKEN)/$$copy.log || exit 1; \
+	done
+	grep -qx 'FAIL rr_core-stall: 1 router markers in stall_2_check.rpt' $(GATE_BROKEN)/marker.log
+	grep -qx 'FAIL rr_core-stall: hold_fast_ps = -1.0 ps' $(GATE_BROKEN)/hold.log
+	grep -qx 'FAIL rr_core-stall: setup_slow_ps = -6.0 ps' $(GATE_BROKEN)/setup.log
+	test $$(grep -c '^FAIL rr_core-stall' $(GATE_BROKEN)/marker.log) = 1
+	test $$(grep -c '^FAIL rr_core-stall' $(GATE_BROKEN)/hold.log) = 1
+	test $$(grep -c '^FAIL rr_core-stall' $(GATE_BROKEN)/setup.log) = 1
+	@echo "PASS  gate: the 1.3 top's copy with one router marker fails"
+	@echo "PASS  gate: the 1.3 top's copy with one negative hold slack fails"
+	@echo "PASS  gate: the 1.3 top's copy with its setup miss at -6.0 ps fails"
 
 # The floorplan check's verdicts are held to the open items by the gate.
 ci-floorplan: $(TILE_LAYOUT)/6_place.odb $(CORE_LAYOUT)/6_place.odb
