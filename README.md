@@ -120,16 +120,13 @@ handoff-1.1` and `make handoff-1.0` those of the earlier releases.
 The 1.3 hand-off was run in the release run's checkout at commit 9edcf88:
 every view read back, 54 PASS lines and no FAIL.
 
-CI runs the 1.3 stages with the patch, top row and rebuilt checks (`make
-stall-ci`), and its sign-off of the sources reads the 1.3 top
-configuration. GDS, views, scan shift, equivalence and sign-off of the 1.3
-database are left to `make signoff`. CI took 1,827 s for commit b79f96e,
-the first 1.3 layout, beside 1,761 s for release 1.2. A local run of `.ci/run` from a
-clean clone of commit 9edcf88 with an empty HOME passed in 1,651 s
-(`make test` 6 passed, 0 failed; gate PASS), beside the release run's
-sign-off, whose last minutes it shared the machine with; an earlier local
-run of commit bbd305c stopped after 1,679 s when the disk filled. CI's own
-time for the corrected 1.3 is not yet on record.
+CI runs the 1.3 stages with the patch, top row and rebuilt checks, and
+the gate holds the 1.3 top's final slack and router markers to the open
+items (section "Building and testing"). The flow's final setup of the 1.3
+top, -5.1 ps at SS in func and shift on the same crossing path as the flat
+setup, is listed in `signoff/pending` for the gate. CI took 1,827 s for
+commit b79f96e, the first 1.3 layout, beside 1,761 s for release 1.2, and
+1,614 s for commit ba41623, the corrected layout's record.
 
 ## Release 1.2
 
@@ -206,14 +203,11 @@ levels from the spare databases.
 
 CI runs the spare stages of both levels and their spare, scan port, tile
 clock and top row checks, with the hash check of the rebuilt start
-databases (`make spares-ci`). To keep CI near half an hour it no longer
-runs the top's mutants, which `make signoff` runs; GDS, views, scan shift,
-equivalence and sign-off of the 1.2 layouts are also left to `make
-signoff`. CI's own time for release 1.1 was 1,983 s on a clean checkout.
-A local run of `.ci/run` from a clean checkout of commit f901e60, with an
-empty HOME and an empty build folder, passed in 1,617 s (27 minutes) with
-the release run's sign-off beside it on the same machine. CI's own run of
-release 1.2 passed in 1,761 s.
+databases (`make spares-ci`). CI's own time for release 1.1 was 1,983 s
+on a clean checkout. A local run of `.ci/run` from a clean checkout of
+commit f901e60, with an empty HOME and an empty build folder, passed in
+1,617 s (27 minutes) with the release run's sign-off beside it on the
+same machine. CI's own run of release 1.2 passed in 1,761 s.
 
 Open for release 1.2: the router moved 45 tile nets and 77 top nets
 beside the spares despite the held wiring, one clock leaf net at each
@@ -368,22 +362,44 @@ every run of the top-level testbench in Verilator and in the four-state
 simulator, and the four-state reset check, and ends with a tally line.
 `make synth`, `make tile-final` and `make core-final` build the netlists,
 the routed databases, the GDS and the views under `build/`, `make eco` the
-1.1 ECO and `make spares` the 1.2 spare databases; `make ci-flow` is the
-flow that CI runs. `make signoff` signs off the current release, 1.2: the
-sign-off command on the two 1.2 configurations and then `make
-spare-own-checks`, the project's own checks on both 1.2 databases (those
-across the hierarchy: flat timing, clock, register file, utilization,
-channels, SLVT share, IR sum and the scan port check behind the scan
-ports' func-mode exceptions, and the spare checks, top row pair, scan
-shift, equivalence and start database hashes). `make signoff-1.1` and
-`make signoff-1.0` do the same for the earlier releases, with `make
-eco-checks` and `make core-own-checks`. `make tile-scan core-scan`
-simulate a shift through every scan chain of both levels. `make signoff
-RELEASE=1` applies the release bars to both sign-off runs, and `make
-integration-tables` and `make integration-tables-1v1` make the tables of
-the integration notes again, for releases 1.0 and 1.1, from the current
-build and sign-off reports; `make spare-tables` and `make spare-pictures`
-make those of release 1.2.
+1.1 ECO, `make spares` the 1.2 spare databases and `make stall` the 1.3
+database. `make signoff` signs off the current release, 1.3, as section
+"Release 1.3" describes, ending with `make stall-own-checks`, the
+project's own checks on the 1.3 database (those across the hierarchy:
+flat timing, clock, register file, utilization, channels, SLVT share, IR
+sum and the scan port check behind the scan ports' func-mode exceptions,
+and the patch, top row pair, scan shift, equivalence and rebuilt hashes).
+`make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` do the same
+for the earlier releases, with `make spare-own-checks`, `make eco-checks`
+and `make core-own-checks`. `make tile-scan core-scan` simulate a shift
+through every scan chain of both levels. `make signoff RELEASE=1` applies
+the release bars to both sign-off runs, and `make integration-tables`,
+`make integration-tables-1v1` and `make integration-tables-1v3` make the
+tables of the integration notes again from the current build and
+sign-off reports; `make spare-tables` and `make spare-pictures` make
+those of release 1.2.
+
+CI (`.ci/run`) runs `make test` and then two makes side by side. `make
+ci-signoff-sources` runs the lock, design, bench, coverage and mutants
+checks of the sign-off command on the sources of the current release: the
+1.3 top configuration and the 1.2 tile configuration. `make ci-flow`
+builds at full size the 1.0 tile and top through routing, the 1.1 ECO, the
+1.2 spare databases of both levels and the 1.3 metal-only ECO, with the
+equivalence of the synthesized netlists, the ECO's equivalence and 1.0
+hash, the spare, scan port, tile clock, top row and hash checks of 1.2,
+the patch, top row and hash checks of 1.3, scan shift through every chain
+of the 1.0 levels, the floorplan check and the early sign-off of both
+placed levels. It ends with the gate (`make ci-gate`,
+`flow/check_gate.py`). The gate fails on a final setup or hold slack below
+zero, a router marker in the router's check of the final wiring, or a
+failed floorplan item, of any of the six routed databases (1.0 tile and
+top, 1.1 ECO, 1.2 tile and top, 1.3 top), that `signoff/pending` does not
+list, and on a listed slack that has grown worse than its row's figure.
+Three copies of the 1.3 top's reports, one with a router marker added, one
+with a negative hold slack and one with its listed setup miss at -6.0 ps,
+must then fail it. GDS, the top's views, the sign-off of the layouts, and
+the scan shift and equivalence of the 1.1 to 1.3 databases are left to
+`make signoff`.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, with OpenROAD, KLayout, Verilator, Python 3 and the ASAP7
