@@ -153,7 +153,7 @@ ci-signoff-sources:
 # checks, the metal-only ECO of release 1.3 with its patch and top row
 # checks, the equivalence of the netlists, the floorplan check, the
 # constraints on the placed DEFs, and the final slack and router markers
-# against the open items.
+# of every routed database against the open items.
 # The top is synthesized in a make of its own once the tile's views exist,
 # because the view is found when the Makefile is read.
 ci-flow:

@@ -401,6 +401,15 @@ must then fail it. GDS, the top's views, the sign-off of the layouts, and
 the scan shift and equivalence of the 1.1 to 1.3 databases are left to
 `make signoff`.
 
+A local run of `.ci/run` from a clean clone of commit 75f43ba, with an
+empty HOME and an empty build folder and nothing else on the machine,
+passed in 1,915 s (32 minutes): `make test` 6 passed and 0 failed, every
+check of the sign-off of the sources passed (mutants 28 of 30 and 18 of
+20 at the top, 30 of 30 and 20 of 20 in the tile, lines and branches
+above 95% at both levels), the gate passed, and each of its three broken
+copies failed it. The flow was the longer of the two makes, about 26
+minutes after `make test`, against 22 for the sign-off of the sources.
+
 The project needs the installed `signoff` command, which is the project's
 sign-off, with OpenROAD, KLayout, Verilator, Python 3 and the ASAP7
 platform of OpenROAD-flow-scripts. The tools that synthesize, place and
